@@ -24,7 +24,12 @@ and the test or run that covers it. Bench runs are named by their plusargs
 The findings of both rounds are listed in Table 1. Findings R1 to R11 are from
 the first round, S1 to S6 from the second. T1 to T3 came from the first
 whole implementation runs rather than from reading, and T4 to T6 from the
-closure runs m4 to m9.
+closure runs m4 to m9. C1 to C13 are from a third round, which read only the
+requirements and the ``clk_core`` tree plan of release 1.1 (specification,
+sections 7.1 and 7.2) and worked the farthest sink, a gated leaf beside a free
+one, an SRAM tap, scan shift and the fabric tree through it before the flow
+changed. Its figures are derived from the plan, not measured. The runs that
+cover C1 to C13 are recorded in the closure record of release 1.1.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -233,3 +238,112 @@ closure runs m4 to m9.
      - The estimates take each layer's resistance and capacitance from a
        fit of the extraction (``FLOW_LAYER_RC``).
      - Run m9, electrical check.
+   * - C1
+     - The plan reached the 330 ps insertion bound only through release 1.0's
+       ratio of extracted to estimated latency (0.73 to 0.79), taken from a
+       different tree. Without it, 375 ps estimated less the 5% derate is
+       357 ps.
+     - high
+     - The bound is judged on the routed block only. The specification gives
+       the trial tree's measured figures and says that the ratio is an
+       expectation. If the routed tree misses, the miss is listed.
+     - Run m10, layout report on sign-off's SS extraction.
+   * - C2
+     - Branches balanced on placement parasitics shrink unevenly once
+       extracted (wire shrinks, delay buffers do not), about 24 ps across
+       the tree, and the spread inside a branch is not balanced at all, so
+       the 40 ps skew bound is at risk.
+     - high
+     - Branch means are balanced against a fixed aim, and the layout report
+       gives the register skew and the latest and earliest paths level by
+       level on the extraction. Balancing each leaf, and a second balance on
+       the routed block, were not taken in release 1.1.
+     - Run m10, layout report.
+   * - C3
+     - One delay buffer a round against a moving reference lets overshoot
+       raise the aim each round, and a free branch (BUFx8 stand-in) beside a
+       gated one (ICG) tracks differently across corners.
+     - moderate
+     - The aim is fixed in the first round, and a branch takes a buffer only
+       when more than 10 ps early, half a buffer's delay. A stand-in made of
+       an ICG with its enable tied high was not taken, because the flow's
+       timer passes no rising edge through such a gate and would leave the
+       free registers untimed during repair.
+     - Run m10a (aim 348.3 ps in every round), run m10 hold at FF.
+   * - C4
+     - The 16 completion FIFO word gates each span 140 by 40 um, so their
+       middle buffers lie up to 62 um from the gate, they set the latest
+       branch, and a west register shares only the trunk with a free
+       neighbour.
+     - moderate
+     - Not taken in release 1.1. Cloning a gate for each trunk end's tile
+       changes the netlist's clock gating, which the frozen RTL fixes. The
+       latest branch is reported.
+     - Run m10, layout report.
+   * - C5
+     - The SRAM offset was aimed at 30 ps at SS, about 20 ps at FF, which
+       leaves about 20 ps of hold buffering on each SRAM input, and a tap
+       hung on a stand-in has no element that sets its offset.
+     - moderate
+     - Each tap is driven from its nearest trunk end and takes delay
+       buffers at its input, aimed 45 ps before the latest register branch
+       at SS. SRAM input setup then keeps over 200 ps of its 260 ps.
+     - Run m10, SRAM offset and hold buffers by class.
+   * - C6
+     - A shift link between two gates' groups can see tens of ps of clock
+       difference, and hundreds of such links may need hold buffers.
+     - moderate
+     - No lockup latches. The hold buffers on shift paths are counted by
+       class and clock difference, before and after.
+     - Run m10, hold buffer table.
+   * - C7
+     - The plan gave no estimate of hold buffers against the 2,000 bound.
+     - moderate
+     - The trial tree's hold repair after the clock tree stage placed 1,572
+       hold buffers on placement parasitics (run m10a), and the count on
+       the routed block is reported by class.
+     - Runs m10a and m10.
+   * - C8
+     - The clock gates lead their registers by the gate, middle and leaf
+       stages, 110 to 150 ps at SS, not about 80 ps as written.
+     - low
+     - Corrected in the specification. The worst enable slack is taken from
+       the routed block.
+     - Run m10, setup at SS.
+   * - C9
+     - The trunk's east-west arm at 55.7 um crosses the monitor's keep-out
+       and its ring, so the router would lengthen one half only. The trunk
+       lengths were quoted on the die, not the core.
+     - low
+     - The arm moves to 2 um north of the keep-out whenever it would cross
+       it (59.5 um), and the specification quotes core figures.
+     - Run m10a (``trunk row moved to 59.5 um``).
+   * - C10
+     - The leaf split for slew runs after the balance, at SS against a TT
+       limit, and each split moves sinks earlier.
+     - low
+     - No leaf of the designed tree is over 60 ps at SS before repair, so
+       the split finds nothing to do in it. Clock pin slew is signed off at
+       TT.
+     - Run m10a (0 leaves split), run m10 clock slew.
+   * - C11
+     - ``clk_fabric`` keeps the stock builder, which gave the gated against
+       free spread of release 1.0.
+     - low
+     - Kept, because its 653 sinks lie within 60 um and its period is 4 ns.
+       Its skew and hold buffers are reported.
+     - Run m10, layout report.
+   * - C12
+     - The relation of the two clocks in shift mode was not stated.
+     - low
+     - No change. Both modes' constraints bound the crossings by a maximum
+       delay that ignores clock latency and set no hold check between the
+       clocks.
+     - Sign-off crossings and timing in both modes, run m10.
+   * - C13
+     - The port budgets in section 6 are gross figures and do not say at
+       which corner the mean arrival is taken.
+     - low
+     - No change. The budgets are counted by sign-off from the mean
+       register arrival at each corner it times.
+     - Sign-off port budgets, run m10.

@@ -291,6 +291,16 @@ closed, because a shorter row gets no tap. East and west pins are on M4 and
 M6, south pins on M5 and M7. The lookup pins sit on the west edge between 40
 and 80 um.
 
+Each clock pin sits on M5 at the free south slot nearest the point under the
+centre of its own sinks, so that its root buffer stands at the pin and the
+pin drives no wire across the block. The centres are those of run m9's
+placement: ``clk_core`` at 104.5 um from the west edge (11,733 register and
+SRAM clock pins, centre 104.5 by 55.7 um) and ``clk_fabric`` at 91.0 um (653
+pins, centre 91.0 by 25.9 um). The other south pins keep their slots; the
+slots that the two clock pins leave stay empty. In release 1.0 ``clk_core``
+ended at the east end of the edge (199.1 um) and drove 30.6 fF of wire to its
+root buffer, about 30 ps on every sink.
+
 The power grid uses the M1 and M2 rails, vertical M5 straps, horizontal M6
 straps and vertical M7 straps, and the macros' M4 supply pins are joined by
 M5 straps over them. Supply enters at M7 feed points on a 40 um pitch for
@@ -312,18 +322,19 @@ could not space its wire (run m2t2).
 7.1 Clock trees and scan
 ------------------------
 
-Both trees are built with the clock wire RC of M5, on M4 to M7. The
-builder sizes leaves by sink count and diameter, and a leaf's slew is set by
-its wire, so a leaf whose sinks see more than 60 ps at SS on placement
-parasitics gets a second buffer on the same parent net, each buffer driving
-half the sinks from their centre. Most
-registers sit behind clock gates, so the SRAMs would otherwise get a tree of
-their own that is balanced only coarsely against the registers. Each SRAM's
-clock pins are driven instead by an AND gate beside them, its other input
-tied high, which the tree builder balances as a sink of the register tree
-like a clock gate. The constraints are read again once the tree is built,
-and setup and hold are repaired at SS and FF with the scan enable free, so
-that shift paths are repaired too.
+Both trees are estimated with the clock wire RC of M5 and routed on M4 to
+M7. Each SRAM's clock pins are driven by an AND gate beside them, its other
+input tied high (the SRAM clock tap), so that the tap is a sink of the
+register tree. The constraints are read again once the trees are built, and
+setup and hold are repaired at SS and FF with the scan enable free, so that
+shift paths are repaired too. Any leaf whose sinks still see more than 60 ps
+at SS on placement parasitics gets a second buffer on the same parent net,
+each buffer driving half the sinks from their centre.
+
+``clk_fabric`` (653 sinks, 7 clock gates, south of the core) is built by the
+stock tree builder from its port's net and the nets behind its clock gates.
+
+``clk_core`` is a designed tree, section 7.2.
 
 The 16 scan chains are stitched after placement, 15 in ``clk_core`` (scan
 pairs 0 to 14) and one in ``clk_fabric`` (pair 15), each a stripe of its
@@ -344,6 +355,132 @@ The last hold misses are repaired on the routed block with extracted
 parasitics at both corners, by a scripted ECO that swaps thresholds, adds
 hold buffers where swaps fall short, and routes only the nets that its cells
 touch, with the nets whose wires end on a pin at a gcell line.
+
+7.2 The ``clk_core`` tree
+-------------------------
+
+Release 1.0 built ``clk_core`` with the stock builder. Its 105 clock gates
+sat 4 to 7 buffers below the root and their branches 1 to 3 below the gate,
+so gated and free branches differed by up to 82 ps at SS, and capture flops
+clocked 20 to 50 ps after their launch flops took most of the 3,602 hold
+buffers. The SRAM taps had no latency set against the registers. The
+designed tree makes every path from the pin to a register the same sequence
+of cells over wires of the same lengths where the geometry allows, and
+brings the rest to one latency with delay buffers.
+
+Structure. Every register path passes, in order:
+
+.. table:: Table 6a. Levels of the ``clk_core`` tree
+
+   =====  ======================  =============================================
+   Level  Cell                    Place and load
+   =====  ======================  =============================================
+   0      root, BUFx16f           at the pin, inside the core's south edge
+   1      trunk centre, BUFx16f   at the sinks' centre (104.6, 55.6 um),
+                                  moved north to 59.5 um, clear of the
+                                  keep-out
+   2      2 trunk buffers         a quarter of the core's width west and east
+   3      4 trunk buffers         a quarter of the core's height north and south
+                                  of each
+   4      16 trunk ends, BUFx16f  an eighth of the width and height from each
+                                  level 3 buffer (an H)
+   5      gate level              each clock gate at the centre of its sinks,
+                                  one stand-in buffer (BUFx8) at the centre of
+                                  the free registers nearest each trunk end,
+                                  and the SRAM taps, each driven by its
+                                  nearest end
+   6      middle buffers,         each for up to 6 leaves within 60 um, at
+          BUFx12f                 their centre
+   7      leaves, BUFx12          each for up to 24 registers within 30 um, at
+                                  their centre
+   =====  ======================  =============================================
+
+The trunk's levels 1 to 4 give every trunk end the same cells and the same
+wire lengths, a quarter of the core's width (52.6 um), a quarter of its
+height (30.5 um), then an eighth of each (26.3 and 15.3 um). Where the
+east-west row through the sinks' centre would cross the monitor's keep-out,
+it moves 2 um north of the keep-out (to 59.5 um), so that both halves stay
+equal and the router need not go round it. The gates are sized by their
+middle buffers: ICGx3 for one, ICGx4 for two, ICGx5 for more. The leaves and
+middle buffers are formed by splitting each gate's sinks at the median of
+the wider axis until a group meets its count and span.
+
+Latency budget. Table 6b gives the stages of the trial tree (run m10a) at SS
+on placement parasitics, with the constraints' 5% late derate, for the
+latest branch.
+
+.. table:: Table 6b. ``clk_core`` latency budget at SS, placement estimate
+
+   =================================  ===========  ===============================
+   Part                               Budget (ps)  Derivation
+   =================================  ===========  ===============================
+   port to root input                 10           pin beside the root, no wire
+   root, trunk centre, levels 2 to 4  215          five stages of 25 to 35 ps with
+                                                   up to 55 um of wire each
+   trunk end to gate, gate cell       70           up to 50 um of wire, ICG CLK to
+                                                   GCLK 40 to 50 ps
+   middle buffer with its wire        40           up to 62 um from a wide gate
+   leaf with its wire                 45           24 sinks within 30 um
+   delay buffers                      0            the latest branch takes none
+   =================================  ===========  ===============================
+
+The latest branch mean is thus about 350 ps on placement parasitics (348.3 ps
+in run m10a). Release 1.0's tree read 446 to 601 ps there and 354 to 436 ps
+on sign-off's extraction at SS without derate, so the designed tree is
+expected at about 290 ps extracted, against a bound of 330 ps. That ratio
+comes from another tree, so the bound is judged on the routed block alone.
+The gates of widely spread groups (the completion FIFO words, 192 registers
+over 140 by 40 um, and the memory port queues, 332 over 35 by 110 um) set the
+latest branch, because their middle buffers lie up to 62 um from the gate.
+
+Balance. After the tree is legalized, each branch's mean arrival at SS on
+placement parasitics is compared with the latest register branch mean of the
+first round, which stays the aim. A branch more than 10 ps early (half a
+BUFx2 delay buffer) takes one delay buffer at its gate-level cell's clock
+input, and the comparison repeats, up to five rounds. Branch means then lie
+within about 10 ps of the aim, with 349 delay buffers in run m10a. The bound
+on skew is 40 ps at SS on sign-off's extraction among the register clock
+pins, and the spread inside a branch (different leaf loads and middle wires)
+adds to the spread between branch means.
+
+SRAM taps. Each tap's AND gate is driven by its nearest trunk end, like a
+clock gate, and its delay buffers aim it 45 ps (D) before the latest
+register branch at SS, about 30 ps at FF. The fakeram models ask for 50 ps
+of setup and 50 ps of hold at every corner and give 218 ps clock to output
+(196 to 240 ps with the 10% derate). With an SRAM clocked D before its
+registers:
+
+- hold at an SRAM input, from a register at FF, gains D. Without it each
+  input needs about 40 ps of hold buffering (release 1.0 put 1,316 of its
+  hold buffers on SRAM inputs and clock gates, closure record Table 2)
+- setup at an SRAM input loses D. Its worst slack in release 1.0 was 260 ps
+  at SS (run m9), so over 200 ps remain
+- setup from an SRAM output gains D, and hold from an SRAM output loses D,
+  but the earliest clock to output (196 ps) leaves over 140 ps after D and
+  any register's hold time.
+
+The SRAM pins are reported apart from the register skew.
+
+Clock gates. A gate's clock pin leads its registers' by the gate, middle and
+leaf stages, 110 to 150 ps at SS, so its enable path has that much less time
+than a register-to-register path. The worst enable slack in release 1.0 was
+166 ps at SS, with the gates 2 to 3 stages above their registers.
+
+Scan shift. In shift mode the gates' test enable (``scan_en``) is high and
+every gate passes the clock, so shift paths see the same tree. Chains keep
+each gate's registers together, so most shift links lie inside one branch.
+Links between branches see the spread of the branch means and of the leaves
+inside them, and hold repair covers them.
+
+Hold buffers. The trial tree's hold repair after the clock tree stage placed
+1,572 hold buffers on placement parasitics (run m10a), against 3,602 in the
+routed block of release 1.0. The routed block's count is given by endpoint
+class and clock difference in the closure record of release 1.1.
+
+Report. The layout report gives, on sign-off's extraction at SS, the tree's
+cells by level, the latency at each level for the earliest and latest
+register (pin wire, trunk, delay buffers, gate level, middle and leaf), the
+register skew, and the SRAM pins' offset.
 
 8 Size
 ======
