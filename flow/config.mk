@@ -72,6 +72,9 @@ export MACRO_STACK_GAP       ?= 1
 
 export LOOKUP_PIN_BAND       ?= 40 80
 export SOUTH_PIN_SPAN        ?= 0.05 0.95
+# Clock pins under their sinks' centre, as placed in run m9 (clk_core 11,733
+# sinks, clk_fabric 653), in um from the die's west edge
+export CLOCK_PIN_X           ?= clk_core 104.5 clk_fabric 91.0
 
 export MIN_ROUTING_LAYER     ?= M2
 export MIN_CLK_ROUTING_LAYER ?= M4
@@ -148,6 +151,25 @@ export CTS_WIRE_LAYER        ?= M5
 # slew against an estimate of 233 ps.
 export FLOW_LAYER_RC         ?= M2 0.0554 0.1834 M3 0.0490 0.1455 M4 0.0208 0.1741 M5 0.0196 0.1687 \
                                 M6 0.0121 0.1861 M7 0.0126 0.1912
+# The designed clk_core tree (flow/core_tree.tcl)
+export CORE_TREE_CLOCK       ?= clk_core
+export CORE_ROOT_BUF         ?= BUFx16f_ASAP7_75t_L
+export CORE_TRUNK_BUF        ?= BUFx16f_ASAP7_75t_L
+export CORE_END_BUF          ?= BUFx16f_ASAP7_75t_L
+export CORE_STANDIN_BUF      ?= BUFx8_ASAP7_75t_L
+export CORE_MID_BUF          ?= BUFx12f_ASAP7_75t_L
+export CORE_MID_LEAVES       ?= 6
+export CORE_MID_SPAN         ?= 60
+export CORE_LEAF_BUF         ?= BUFx12_ASAP7_75t_L
+export CORE_LEAF_SINKS       ?= 24
+export CORE_LEAF_SPAN        ?= 30
+export CORE_GATE_SIZES       ?= 1 ICGx3_ASAP7_75t_L 2 ICGx4_ASAP7_75t_L 99 ICGx5_ASAP7_75t_L
+export CORE_PAD_BUF          ?= BUFx2_ASAP7_75t_L
+export CORE_PAD_ROUNDS       ?= 5
+export CORE_PAD_TOLERANCE    ?= 10
+export CORE_SRAM_OFFSET      ?= 45
+export CORE_KEEPOUT_CLEARANCE ?= 2
+# The stock builder for clk_fabric
 export CTS_ROOT_BUF          ?= BUFx12_ASAP7_75t_L
 export CTS_BUF_LIST          ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE      ?= 20

@@ -60,7 +60,7 @@ detailed_placement
 puts "cts: $taps clock taps beside the macros"
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock trees
 # ----------------------------------------------------------------------------
 
 # The platform's clock wire estimate (51 ohm/mm) is for M2 and M3. The tree
@@ -69,7 +69,21 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# clk_core: the designed tree
+source [file join [file dirname [info script]] core_tree.tcl]
+
+# clk_fabric: the stock builder on the port's net and the nets behind its
+# clock gates, which it builds only when listed
+set fabric_net [[$block findBTerm clk_fabric] getNet]
+set fabric_nets [list [$fabric_net getName]]
+foreach iterm [$fabric_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend fabric_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 clock_tree_synthesis \
+    -clk_nets [join $fabric_nets " "] \
     -root_buf $::env(CTS_ROOT_BUF) \
     -buf_list $::env(CTS_BUF_LIST) \
     -sink_clustering_enable \

@@ -426,6 +426,57 @@ lassign $::env(SOUTH_PIN_SPAN) south_low south_high
 set die_width_um [microns [lindex [box_of [$block getDieArea]] 2]]
 place_edge_pins $south south {M5 M7} [expr {$south_low * $die_width_um}] [expr {$south_high * $die_width_um}]
 
+# Each clock pin then moves to the free south slot on M5 nearest the point
+# under its sinks' centre (CLOCK_PIN_X, in um from the die's west edge), so
+# that the root buffer stands at the pin and the trunk starts there. The
+# slot that it leaves stays empty, so no other pin moves.
+proc south_pin_positions {except} {
+    set taken {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] eq $except} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                if {[$shape yMin] == [lindex [box_of [[ord::get_db_block] getDieArea]] 1]} {
+                    lappend taken [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                }
+            }
+        }
+    }
+    return $taken
+}
+
+dict for {clock target} $::env(CLOCK_PIN_X) {
+    if {[[$block findBTerm $clock] getName] ne $clock} {
+        fail "no clock port $clock"
+    }
+    set layer [$tech findLayer M5]
+    set step [lindex [[$block findTrackGrid $layer] getGridPatternX 0] 2]
+    set taken [south_pin_positions $clock]
+    set best ""
+    foreach slot [edge_slots south M5 [um [expr {$target - 20}]] [um [expr {$target + 20}]]] {
+        set position [lindex $slot 0]
+        set clear 1
+        foreach other $taken {
+            if {abs($other - $position) < 2 * $step} {
+                set clear 0
+            }
+        }
+        if {$clear && ($best eq "" || abs($position - [um $target]) < abs($best - [um $target]))} {
+            set best $position
+        }
+    }
+    if {$best eq ""} {
+        fail "no free south slot on M5 within 20 um of $target um for $clock"
+    }
+    set width [microns [$layer getWidth]]
+    set depth [expr {max(0.2, [$layer getArea] / $width)}]
+    place_pin -pin_name $clock -layer M5 -location [list [microns $best] [expr {[microns [lindex [box_of [$block getDieArea]] 1]] + $depth / 2}]] \
+        -pin_size [list $width $depth] -force_to_die_boundary
+    puts [format "pins: %s at %.3f um on the south edge, target %.1f um" $clock [microns $best] $target]
+}
+
 set unplaced [lmap bterm [$block getBTerms] {
     expr {[[$bterm getNet] getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE" ? [continue] : [$bterm getName]}
 }]

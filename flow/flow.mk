@@ -52,7 +52,7 @@ KEY_pdn       = $(FLOW_DIR)/floorplan.key flow/common.tcl flow/pdn.tcl
 KEY_scan      = $(FLOW_DIR)/pdn.key flow/common.tcl flow/scan.tcl
 KEY_place     = $(FLOW_DIR)/scan.key flow/common.tcl flow/place.tcl
 KEY_stitch    = $(FLOW_DIR)/place.key flow/common.tcl flow/stitch.tcl
-KEY_cts       = $(FLOW_DIR)/stitch.key flow/common.tcl flow/corners.tcl flow/cts.tcl
+KEY_cts       = $(FLOW_DIR)/stitch.key flow/common.tcl flow/corners.tcl flow/cts.tcl flow/core_tree.tcl
 KEY_grt       = $(FLOW_DIR)/cts.key flow/common.tcl flow/corners.tcl flow/grt.tcl
 KEY_route     = $(FLOW_DIR)/grt.key flow/common.tcl flow/corners.tcl flow/route.tcl
 KEY_eco       = $(FLOW_DIR)/route.key flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl
@@ -63,13 +63,13 @@ VARS_synth     = DESIGN_NAME ASAP7_USE_VT CORNER SYNTH_HDL_FRONTEND SYNTH_HIERAR
                  ADDER_MAP_FILE SYNTH_ARGS SYNTH_DONT_USE MACRO_NAMES GDS_ALLOW_EMPTY FLOW_RTL_INC
 VARS_floorplan = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT MIN_CHANNEL \
                  KEEPOUT_SIZE KEEPOUT_X_FRACTION KEEPOUT_Y_FRACTION CACHE_CHANNEL BUFFER_CHANNEL MACRO_HALO MACRO_STACK_GAP \
-                 LOOKUP_PIN_BAND SOUTH_PIN_SPAN TAP_DISTANCE FLOW_DONT_USE MACRO_DERATE_TCL
+                 LOOKUP_PIN_BAND SOUTH_PIN_SPAN CLOCK_PIN_X TAP_DISTANCE FLOW_DONT_USE MACRO_DERATE_TCL
 VARS_pdn       = $(sort $(filter PDN_% RING_% FEED_%,$(.VARIABLES)))
 VARS_scan      = TIE_FANOUT
 VARS_place     = PLACE_DENSITY PLACE_ROUTABILITY PLACE_PAD DETAIL_PAD POWER_DENSITY IR_LIMIT_PCT MACRO_POWER \
                  SUPPLY_VOLTAGE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_FREE_PORTS
 VARS_stitch    = SCAN_CHAINS SCAN_PORT_BUFFER SCAN_ORDER
-VARS_cts       = FLOW_LAYER_RC CLOCK_LEAF_SLEW CLOCK_SPLIT_ROUNDS MACRO_CLOCK_PINS CLOCK_TAP_CELL CLOCK_TAP_OFFSET CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+VARS_cts       = $(sort $(filter CORE_%,$(.VARIABLES))) FLOW_LAYER_RC CLOCK_LEAF_SLEW CLOCK_SPLIT_ROUNDS MACRO_CLOCK_PINS CLOCK_TAP_CELL CLOCK_TAP_OFFSET CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                  SETUP_MARGIN REPAIR_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
 VARS_grt       = GRT_ADJUSTMENTS GRT_ITERATIONS GRT_SLEW_MARGIN SETUP_MARGIN REPAIR_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
 VARS_route     = DROUTE_END_ITER
@@ -258,6 +258,12 @@ check-floorplan-selftest: $(FLOW_DIR)/5_place.odb
 	@grep -q 'FAIL routing layers' $(CHECK_DIR)/check_floorplan_bad.log \
 	    || { echo "check_floorplan failed, but not on the routing layers"; exit 1; }
 	@echo "check_floorplan refused MAX_ROUTING_LAYER=M8 as it should"
+	@if CLOCK_PIN_X='clk_core 150.0 clk_fabric 91.0' $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
+	        > $(CHECK_DIR)/check_floorplan_clock.log 2>&1; then \
+	    echo "check_floorplan passed clk_core 45 um from its place"; exit 1; fi
+	@grep -q 'FAIL clock pins' $(CHECK_DIR)/check_floorplan_clock.log \
+	    || { echo "check_floorplan failed, but not on the clock pins"; exit 1; }
+	@echo "check_floorplan refused a clock pin 45 um from its place as it should"
 
 # Bad constraints, macro placements and supply pins must stop the flow.
 .PHONY: flow-checks-selftest

@@ -25,6 +25,7 @@ signoff:
 	$(call signoff_part,gds-layers,$(SIGNOFF_MAKE) check-gds-layers GDS=$(SIGNOFF_FLOW)/final.gds,no shape above M7)
 	$(call signoff_part,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT),verdict below)
 	$(call signoff_part,layout-report,ODB=$(SIGNOFF_FLOW)/final.odb OUT=$(SIGNOFF_FLOW)/reports/layout.txt \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/layout_report.tcl,figures in $(SIGNOFF_FLOW)/reports/layout.txt)
 	$(call signoff_part,handoff,$(SIGNOFF_MAKE) handoff,views and their checks in build/handoff/$(SIGNOFF_RUN))
 	$(call signoff_part,xprop,$(SIGNOFF_MAKE) xprop,four-state run after reset)

@@ -248,6 +248,32 @@ verdict [expr {[llength $wrong] == 0 && $checked > 0}] "pins by edge" \
     [expr {[llength $wrong] ? "[llength $wrong] wrong, first: [lrange $wrong 0 4]" : "$checked pins on their edges and layers"}]
 
 # ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+
+# Each clock pin within a few tracks of the point under its sinks' centre
+set clock_pin_margin 3.0
+set misplaced {}
+if {![info exists ::env(CLOCK_PIN_X)] || [llength $::env(CLOCK_PIN_X)] == 0} {
+    lappend misplaced "CLOCK_PIN_X is not set"
+} else {
+    foreach {clock target} $::env(CLOCK_PIN_X) {
+        set bterm [$block findBTerm $clock]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+            lappend misplaced "$clock has no pin"
+            continue
+        }
+        lassign [box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+        set centre [expr {($x0 + $x1) / 2}]
+        if {abs($centre - $target) > $clock_pin_margin || $y0 > $die_y0 + 1e-6} {
+            lappend misplaced [format "%s at %.2f,%.2f, target %.1f on the south edge" $clock $centre $y0 $target]
+        }
+    }
+}
+verdict [expr {[llength $misplaced] == 0}] "clock pins" \
+    [expr {[llength $misplaced] ? [join $misplaced {; }] : "within $clock_pin_margin um of $::env(CLOCK_PIN_X)"}]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -166,7 +166,14 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+set spef_given [setting SPEF ""]
+if {$spef_given ne ""} {
+    if {![file exists $spef_given]} {
+        fail "no parasitics $spef_given"
+    }
+    read_spef $spef_given
+    set parasitics "sign-off extraction ([file tail $spef_given])"
+} elseif {$routed} {
     set spef_path [file rootname $figures_file].spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -287,6 +294,132 @@ foreach clock_name $clock_names {
     lappend clock_rows [list $clock_name propagated [llength $latencies] $repeaters $gates $low $high $mean]
 }
 
+# ----------------------------------------------------------------------------
+# Levels of the designed tree
+# ----------------------------------------------------------------------------
+
+# Cells of the designed clk_core tree by name, in path order
+set tree_levels {
+    root    clkbuf_core_root
+    trunk   clkbuf_core_trunk_*
+    delay   clkbuf_core_pad_*
+    gate    {ICG* clkbuf_core_free_* macro_clock_tap_*}
+    middle  clkbuf_core_mid_*
+    leaf    clkbuf_core_leaf_*
+}
+set tree_clock [setting TREE_CLOCK clk_core]
+
+proc tree_level {inst} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    foreach {level patterns} $::tree_levels {
+        foreach pattern $patterns {
+            if {[string match $pattern $name] || [string match $pattern $master]} {
+                return $level
+            }
+        }
+    }
+    return other
+}
+
+# Arrival at each cell input from the port down to a clock pin
+proc clock_path {pin} {
+    set steps {}
+    set arrival [get_property $pin arrival_max_rise]
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver instance]
+        set input ""
+        foreach candidate [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction == input"] {
+            if {[get_name $candidate] in {A CLK}} {
+                set input $candidate
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set steps [linsert $steps 0 [list [tree_level [sta::sta_to_db_inst $inst]] [get_property $input arrival_max_rise]]]
+        set pin $input
+    }
+    return [list $steps $arrival]
+}
+
+proc latency_split {pin} {
+    lassign [clock_path $pin] steps arrival
+    set parts [dict create pin 0.0 trunk 0.0 delay 0.0 gate 0.0 middle 0.0 leaf 0.0 other 0.0]
+    set part pin
+    set previous 0.0
+    foreach step $steps {
+        lassign $step level at
+        dict set parts $part [expr {[dict get $parts $part] + $at - $previous}]
+        set previous $at
+        set part [dict get {root trunk trunk trunk delay delay gate gate middle middle leaf leaf other other} $level]
+    }
+    dict set parts $part [expr {[dict get $parts $part] + $arrival - $previous}]
+    return [list $parts [lmap step $steps {lindex $step 0}] $arrival]
+}
+
+set tree_cells_by_level [dict create]
+foreach inst [$block getInsts] {
+    set level [tree_level $inst]
+    if {$level ne "other"} {
+        dict incr tree_cells_by_level $level
+    }
+}
+set tree_lines {}
+set register_arrivals {}
+set macro_arrivals {}
+if {[dict exists $tree_cells_by_level root]} {
+    foreach pin [all_registers -clock_pins] {
+        if {$tree_clock ni [lmap item [get_property $pin clocks] {get_name $item}]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend macro_arrivals $arrival
+        } else {
+            lappend register_arrivals [list $arrival $pin]
+        }
+    }
+    if {![llength $register_arrivals] || ![llength $macro_arrivals]} {
+        fail "$tree_clock reaches no register or no SRAM clock pin"
+    }
+    set register_arrivals [lsort -real -index 0 $register_arrivals]
+    set register_low  [lindex $register_arrivals 0 0]
+    set register_high [lindex $register_arrivals end 0]
+    set register_mean [expr {[tcl::mathop::+ {*}[lmap item $register_arrivals {lindex $item 0}]] / [llength $register_arrivals]}]
+    set macro_mean [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
+    lappend tree_lines "Designed $tree_clock tree, cells by level"
+    foreach level {root trunk delay gate middle leaf} {
+        lappend tree_lines [format "  %-8s %6d" $level [expr {[dict exists $tree_cells_by_level $level] ? [dict get $tree_cells_by_level $level] : 0}]]
+        add_figure ${tree_clock}_tree_${level}_cells [expr {[dict exists $tree_cells_by_level $level] ? [dict get $tree_cells_by_level $level] : 0}]
+    }
+    lappend tree_lines ""
+    lappend tree_lines "Where the latency goes, rising edge, late, no derate (ps)"
+    lappend tree_lines [format "  %-9s %7s %7s %7s %7s %7s %7s %7s %8s  %s" register pin trunk delay gate middle leaf other total levels]
+    foreach {label entry} [list earliest [lindex $register_arrivals 0] latest [lindex $register_arrivals end]] {
+        lassign [latency_split [lindex $entry 1]] parts levels arrival
+        lappend tree_lines [format "  %-9s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %8.1f  %s" $label \
+            [dict get $parts pin] [dict get $parts trunk] [dict get $parts delay] [dict get $parts gate] [dict get $parts middle] \
+            [dict get $parts leaf] [dict get $parts other] $arrival [join $levels " "]]
+        foreach part {pin trunk delay gate middle leaf other} {
+            add_figure ${tree_clock}_${label}_${part}_ps [format %.1f [dict get $parts $part]]
+        }
+    }
+    lappend tree_lines ""
+    lappend tree_lines [format "  register pins %d: %.1f to %.1f ps, mean %.1f, skew %.1f ps" [llength $register_arrivals] \
+        $register_low $register_high $register_mean [expr {$register_high - $register_low}]]
+    lappend tree_lines [format "  SRAM clock pins %d: %.1f to %.1f ps, mean %.1f, %.1f ps before the registers' mean" \
+        [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
+        $macro_mean [expr {$register_mean - $macro_mean}]]
+    add_figure ${tree_clock}_register_skew_ps [format %.1f [expr {$register_high - $register_low}]]
+    add_figure ${tree_clock}_register_latency_max_ps [format %.1f $register_high]
+    add_figure ${tree_clock}_sram_offset_ps [format %.1f [expr {$register_mean - $macro_mean}]]
+}
+
 # report_clock_skew fails with -clocks in this OpenROAD, so every clock is
 # reported at once and the lines are split by clock.
 tee -quiet -variable skew_text {report_clock_skew -setup}
@@ -383,6 +516,12 @@ foreach row $clock_rows {
     add_figure ${name}_latency_mean_ps [format %.1f $mean]
     add_figure ${name}_skew_ps [format %.1f $skew]
     add_figure ${name}_report_clock_skew_ps [dict get $tool_skew $name]
+}
+if {[llength $tree_lines]} {
+    add_line ""
+    foreach text_line $tree_lines {
+        add_line $text_line
+    }
 }
 add_line ""
 add_line "Repair buffers are named [join [lmap prefix $repair_prefixes {string cat $prefix *}] {, }]."

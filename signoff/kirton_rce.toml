@@ -150,3 +150,13 @@ scheme = "qualified"
 from   = ["u_ahb_slave.arena_base_f*"]
 to     = ["u_scheduler.arena_base*"]
 reason = "ARENA_BASE is writable only after ENABLE has been low for 8 fabric cycles with IDLE set, and the core takes it with a MOVE, which needs the synchronized ENABLE"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Release 1.1: release 1.0's 87.92 mW less the 0.57 mW that the standard-cell
+# target (11.5 mW on the workload at TT, against 12.07) removes
+[[goal]]
+figure = "power_mw"
+max    = 87.35
