@@ -27,6 +27,8 @@ signoff:
 	$(call signoff_part,layout-report,ODB=$(SIGNOFF_FLOW)/final.odb OUT=$(SIGNOFF_FLOW)/reports/layout.txt \
 	    SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/layout_report.tcl,figures in $(SIGNOFF_FLOW)/reports/layout.txt)
+	$(call signoff_part,hold-table,ODB=$(SIGNOFF_FLOW)/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	    OUT=$(SIGNOFF_FLOW)/reports/hold_table.txt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/hold_table.tcl,hold buffers by class in $(SIGNOFF_FLOW)/reports/hold_table.txt)
 	$(call signoff_part,handoff,$(SIGNOFF_MAKE) handoff,views and their checks in build/handoff/$(SIGNOFF_RUN))
 	$(call signoff_part,xprop,$(SIGNOFF_MAKE) xprop,four-state run after reset)
 	$(call signoff_part,scan-shift,$(SIGNOFF_MAKE) scan-shift,shift through every chain)
