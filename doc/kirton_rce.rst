@@ -382,16 +382,16 @@ Structure. Every register path passes, in order:
    2      2 trunk buffers         a quarter of the core's width west and east
    3      4 trunk buffers         a quarter of the core's height north and south
                                   of each
-   4      16 trunk ends, BUFx16f  an eighth of the width and height from each
+   4      16 trunk ends, BUFx12f  an eighth of the width and height from each
                                   level 3 buffer (an H)
    5      gate level              each clock gate at the centre of its sinks,
-                                  one stand-in buffer (BUFx8) at the centre of
+                                  one stand-in buffer (BUFx4f) at the centre of
                                   the free registers nearest each trunk end,
                                   and the SRAM taps, each driven by its
                                   nearest end
-   6      middle buffers,         each for up to 6 leaves within 60 um, at
-          BUFx12f                 their centre
-   7      leaves, BUFx12          each for up to 24 registers within 30 um, at
+   6      middle buffers, BUFx12  each for up to 6 leaves within 60 um, at
+                                  their centre
+   7      leaves, BUFx8           each for up to 24 registers within 30 um, at
                                   their centre
    =====  ======================  =============================================
 
@@ -436,8 +436,10 @@ latest branch, because their middle buffers lie up to 62 um from the gate.
 Balance. After the tree is legalized, each branch's mean arrival at SS on
 placement parasitics is compared with the latest register branch mean of the
 first round, which stays the aim. A branch more than 10 ps early (half a
-BUFx2 delay buffer) takes one delay buffer at its gate-level cell's clock
-input, and the comparison repeats, up to five rounds. Branch means then lie
+BUFx2 delay buffer) takes one delay buffer, and the comparison repeats, up
+to five rounds. A free branch or SRAM tap takes it at its gate-level cell's
+clock input. A gated branch takes it behind the gate, in front of each
+middle buffer, where it toggles only while the gate is open. Branch means then lie
 within about 10 ps of the aim, with 349 delay buffers in run m10a. The bound
 on skew is 40 ps at SS on sign-off's extraction among the register clock
 pins, and the spread inside a branch (different leaf loads and middle wires)
@@ -471,6 +473,13 @@ every gate passes the clock, so shift paths see the same tree. Chains keep
 each gate's registers together, so most shift links lie inside one branch.
 Links between branches see the spread of the branch means and of the leaves
 inside them, and hold repair covers them.
+
+Power. Run m10, built with BUFx12 leaves, BUFx12f middle buffers, BUFx8
+stand-ins and every delay buffer in front of its gate, read 3.59 mW of
+clock network power on the workload at TT, over the 3.0 mW goal, of which
+0.38 mW was the 268 delay buffers in front of clock gates, which toggle
+every cycle, and 0.85 mW the leaves' internal power. The sizes in Table 6a
+and the delay buffers behind the gates follow from it.
 
 Hold buffers. The trial tree's hold repair after the clock tree stage placed
 1,572 hold buffers on placement parasitics (run m10a), against 3,602 in the

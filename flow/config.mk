@@ -151,16 +151,19 @@ export CTS_WIRE_LAYER        ?= M5
 # slew against an estimate of 233 ps.
 export FLOW_LAYER_RC         ?= M2 0.0554 0.1834 M3 0.0490 0.1455 M4 0.0208 0.1741 M5 0.0196 0.1687 \
                                 M6 0.0121 0.1861 M7 0.0126 0.1912
-# The designed clk_core tree (flow/core_tree.tcl)
+# The designed clk_core tree (flow/core_tree.tcl). Run m10 read 3.59 mW of
+# clock network power on the workload against a goal of 3.0, so the leaves,
+# middle buffers and stand-ins are the smallest that keep clock pin slew
+# under 60 ps, and the delay buffers of gated branches sit behind the gate.
 export CORE_TREE_CLOCK       ?= clk_core
 export CORE_ROOT_BUF         ?= BUFx16f_ASAP7_75t_L
 export CORE_TRUNK_BUF        ?= BUFx16f_ASAP7_75t_L
-export CORE_END_BUF          ?= BUFx16f_ASAP7_75t_L
-export CORE_STANDIN_BUF      ?= BUFx8_ASAP7_75t_L
-export CORE_MID_BUF          ?= BUFx12f_ASAP7_75t_L
+export CORE_END_BUF          ?= BUFx12f_ASAP7_75t_L
+export CORE_STANDIN_BUF      ?= BUFx4f_ASAP7_75t_L
+export CORE_MID_BUF          ?= BUFx12_ASAP7_75t_L
 export CORE_MID_LEAVES       ?= 6
 export CORE_MID_SPAN         ?= 60
-export CORE_LEAF_BUF         ?= BUFx12_ASAP7_75t_L
+export CORE_LEAF_BUF         ?= BUFx8_ASAP7_75t_L
 export CORE_LEAF_SINKS       ?= 24
 export CORE_LEAF_SPAN        ?= 30
 export CORE_GATE_SIZES       ?= 1 ICGx3_ASAP7_75t_L 2 ICGx4_ASAP7_75t_L 99 ICGx5_ASAP7_75t_L
@@ -210,11 +213,11 @@ export FILL_CELLS            ?= $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(adds
 # (9 ps lost on one scan input net in run ecot1). ECO_TRIAL_PINS names pins
 # that each take one buffer whatever their slack, to try the insertion and
 # route on a run that needs none. It stays empty in normal runs.
-export ECO_HOLD_MARGIN       ?= 2
+export ECO_HOLD_MARGIN       ?= 9
 export ECO_SLOW_HOLD_MARGIN  ?= 10
 export ECO_SETUP_RESERVE     ?= 60
 export ECO_SWAP_ROUNDS       ?= 4
 export ECO_BUFFER_CELL       ?= BUFx2_ASAP7_75t_R
-export ECO_BUFFER_MARGIN     ?= 5
+export ECO_BUFFER_MARGIN     ?= 8
 export ECO_BUFFER_LIMIT      ?= 3
 export ECO_TRIAL_PINS        ?=

@@ -343,8 +343,8 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Arrival of every register and SRAM clock pin at SS on placement
-# parasitics, by gate-level cell: three levels up for gates and stand-ins,
-# one for taps.
+# parasitics, by gate-level cell: three levels up for gates and stand-ins
+# and one for taps, with any delay buffers between.
 proc gate_level_arrivals {level_cells} {
     set arrivals [dict create]
     foreach pin [sta::all_registers -clock_pins] {
@@ -354,7 +354,7 @@ proc gate_level_arrivals {level_cells} {
         }
         set net [$iterm getNet]
         set owner ""
-        for {set depth 0} {$depth < 4 && $owner eq ""} {incr depth} {
+        for {set depth 0} {$depth < 4 + $::env(CORE_PAD_ROUNDS) && $owner eq ""} {incr depth} {
             set driver ""
             foreach other [$net getITerms] {
                 if {[$other isOutputSignal]} {
@@ -414,15 +414,20 @@ for {set round 1} {$round <= $::env(CORE_PAD_ROUNDS)} {incr round} {
     }
     foreach name $early {
         set inst [$core_block findInst $name]
-        set clock_pin [expr {[dict get $level_cells $name] eq "sram" ? [$inst findITerm A] : [$inst findITerm CLK]}]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set clock_pin [input_iterm $inst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            # Behind a clock gate the delay buffers toggle only while the
+            # gate is open, so they go in front of each load of its output
+            set pins [signal_loads [[output_iterm $inst] getNet]]
+        } else {
+            set pins [list [$inst findITerm A]]
         }
-        set parent [$clock_pin getNet]
-        $clock_pin disconnect
-        set pad [tree_buffer $::env(CORE_PAD_BUF) clkbuf_core_pad_$pads $parent [tree_xy $clock_pin]]
-        $clock_pin connect [[output_iterm $pad] getNet]
-        incr pads
+        foreach clock_pin $pins {
+            set parent [$clock_pin getNet]
+            $clock_pin disconnect
+            set pad [tree_buffer $::env(CORE_PAD_BUF) clkbuf_core_pad_$pads $parent [tree_xy $clock_pin]]
+            $clock_pin connect [[output_iterm $pad] getNet]
+            incr pads
+        }
     }
     detailed_placement
     global_connect
