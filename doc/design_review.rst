@@ -247,7 +247,8 @@ cover C1 to C13 are recorded in the closure record of release 1.1.
      - The bound is judged on the routed block only. The specification gives
        the trial tree's measured figures and says that the ratio is an
        expectation. If the routed tree misses, the miss is listed.
-     - Run m10, layout report on sign-off's SS extraction.
+     - Run m10 (347.4 ps) and release 1.1's run signoff (354.1 ps): the bound
+       is missed and listed in the README.
    * - C2
      - Branches balanced on placement parasitics shrink unevenly once
        extracted (wire shrinks, delay buffers do not), about 24 ps across
@@ -258,7 +259,8 @@ cover C1 to C13 are recorded in the closure record of release 1.1.
        gives the register skew and the latest and earliest paths level by
        level on the extraction. Balancing each leaf, and a second balance on
        the routed block, were not taken in release 1.1.
-     - Run m10, layout report.
+     - Run m10 (41.7 ps) and release 1.1's run signoff (42.6 ps): the bound
+       is missed and listed in the README.
    * - C3
      - One delay buffer a round against a moving reference lets overshoot
        raise the aim each round, and a free branch (BUFx8 stand-in) beside a
@@ -288,7 +290,9 @@ cover C1 to C13 are recorded in the closure record of release 1.1.
      - Each tap is driven from its nearest trunk end and takes delay
        buffers at its input, aimed 45 ps before the latest register branch
        at SS. SRAM input setup then keeps over 200 ps of its 260 ps.
-     - Run m10, SRAM offset and hold buffers by class.
+     - Release 1.1's run signoff: SRAM pins 45.6 ps before the registers'
+       mean at SS, 32 hold buffers on SRAM input and clock gate paths
+       (2,261 in release 1.0).
    * - C6
      - A shift link between two gates' groups can see tens of ps of clock
        difference, and hundreds of such links may need hold buffers.
@@ -302,14 +306,17 @@ cover C1 to C13 are recorded in the closure record of release 1.1.
      - The trial tree's hold repair after the clock tree stage placed 1,572
        hold buffers on placement parasitics (run m10a), and the count on
        the routed block is reported by class.
-     - Runs m10a and m10.
+     - Runs m10a and m10, and release 1.1's run signoff (2,046, over the
+       bound by 46).
    * - C8
      - The clock gates lead their registers by the gate, middle and leaf
        stages, 110 to 150 ps at SS, not about 80 ps as written.
      - low
      - Corrected in the specification. The worst enable slack is taken from
        the routed block.
-     - Run m10, setup at SS.
+     - Release 1.1's run signoff: the worst setup path at SS is an enable
+       path, ``mem_rd_req_ready`` to the read port's clock gate, at +57.5
+       ps.
    * - C9
      - The trunk's east-west arm at 55.7 um crosses the monitor's keep-out
        and its ring, so the router would lengthen one half only. The trunk

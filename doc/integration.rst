@@ -16,8 +16,8 @@ arcs, but not the rules that the chip must keep around them. This document
 gives those rules: the arrangement of the engines, pins, supply feed points,
 the keep-out, clocks, resets, scan, port budgets and the technology used.
 
-Figures come from run m9 (commit 438aaec), the routed block that
-``signoff`` signs off,
+Figures come from run signoff of release 1.1 (commit ed55767), the routed
+block that ``signoff`` signs off,
 unless another run is named. Coordinates are in um from the die's
 south-west corner. Figures marked as estimates rest on the typical-only
 SRAM models (section 11).
@@ -61,10 +61,10 @@ layer, as placed in run signoff.
                                               M7 14       in pairs, Table 2
    South  ``ahb_*``                     86    M5 52,      x 12.3 to 196.0
                                               M7 34
-   South  ``clk_fabric``                1     M5          x 122.220
+   South  ``clk_fabric``                1     M5          x 90.972
    South  ``rst_fabric_n``              1     M5          x 123.756
    South  ``irq``                       1     M5          x 197.580
-   South  ``clk_core``                  1     M5          x 199.116
+   South  ``clk_core``                  1     M5          x 104.508
    South  ``rst_core_n``                1     M7          x 200.720
    South  ``scan_en``                   1     M7          x 202.256
    =====  ============================  ====  ==========  ===============
@@ -73,8 +73,12 @@ The floorplan stage places the pins of each group in list order from the
 low end of its span, spread evenly over every second track. On the south
 edge each scan chain's pair of pins sits below the stripe of flip-flops
 that the chain covers, ``scan_in[i]`` at its west end and ``scan_out[i]``
-at its east end, with the AHB-Lite, clock and reset pins shared out between
-the pairs. Table 2 gives each pair's place.
+at its east end, with the AHB-Lite and reset pins shared out between the
+pairs. The two clock pins then move to the free slot nearest the point under
+the centre of their own sinks, where the root of each tree stands, and the
+slots that they leave stay empty. Release 1.1 moved ``clk_core`` from x
+199.116 and ``clk_fabric`` from x 122.220 to their places in Table 1; no
+other pin moved. Table 2 gives each pair's place.
 
 .. table:: Table 2. Scan pin pairs on the south edge, x in um
 
@@ -109,7 +113,7 @@ across, where the squares snap to the M7 strap grid), half a pitch from the
 other net. Table 3 summarizes them. The map of every square is given in
 *Kirton-RCE IR drop and power report*, section 4.
 
-.. table:: Table 3. Feed points, run m9
+.. table:: Table 3. Feed points, run signoff
 
    ====  ===========  ===============  ==========================
    Rail  Feed points  Centres x um     Centres y um
@@ -122,12 +126,12 @@ other net. Table 3 summarizes them. The map of every square is given in
 
 The chip's bump cells, or its own supply stack from M8 down through V7, must
 land on these squares, each on a square of its own net. Every square must
-be fed. The static drop of the block (VDD 9.85 mV, VSS 8.81 mV, run m9,
+be fed. The static drop of the block (VDD 9.83 mV, VSS 8.79 mV,
 estimates) was solved with every square held at the ideal supply, so the
 drop in the bumps, the package and the chip's grid above M7 adds to it.
 *Kirton-RCE implementation specification*, section 9 holds the block's own
-drop to 3% (21 mV) on each rail. The block draws 87.9 mW at the workload at
-TT (run m9, estimate), about 126 mA.
+drop to 3% (21 mV) on each rail. The block draws 87.3 mW at the workload at
+TT (estimate), about 125 mA.
 
 One VDD lattice place at (127.6, 53.2) is left out, because its square
 would fall on the keep-out.
@@ -161,22 +165,25 @@ and both must run whenever either reset is asserted (*Kirton-RCE interface
 specification*, section 3.1). Table 4 lists the clocks with their insertion
 delays.
 
-.. table:: Table 4. Clocks, run m9
+.. table:: Table 4. Clocks, release 1.1 run signoff
 
    ==============  ===============  ===========  ===================  =================
    Clock           Functional       Scan shift   Mean arrival at      Latency range and
                                                  registers SS/TT/FF   skew, SS
    ==============  ===============  ===========  ===================  =================
-   ``clk_core``    850 MHz          100 MHz      385 / 279 / 221 ps   354 to 436 ps,
-                   (1.176 ns)       (10 ns)                           skew 82 ps
-   ``clk_fabric``  250 MHz          100 MHz      189 / 135 / 105 ps   179 to 205 ps,
-                   (4.0 ns)         (10 ns)                           skew 25 ps
+   ``clk_core``    850 MHz          100 MHz      324 / 242 / 197 ps   311.6 to 354.1 ps,
+                   (1.176 ns)       (10 ns)                           skew 42.6 ps
+   ``clk_fabric``  250 MHz          100 MHz      177 / 128 / 100 ps   166.4 to 194.9 ps,
+                   (4.0 ns)         (10 ns)                           skew 28.5 ps
    ==============  ===============  ===========  ===================  =================
 
 The port budgets of section 9 count from the mean arrival of the clock at
 the block's registers, not from the clock pin. The chip's clock tree must
 therefore treat each clock pin as a sink with the insertion delay of Table
-4. The port registers of run m9 sit within 24.6 ps of the mean arrival,
+4. The SRAM clock pins of ``clk_core`` are clocked 45.6 ps before the
+registers' mean at SS on purpose (implementation specification, section
+7.2). The port registers of release 1.1 sit within 16.5 ps of the mean
+arrival,
 against 58.8 ps (5% of the ``clk_core`` period) allowed by ``signoff``.
 
 7 Resets
@@ -299,7 +306,7 @@ in ``make signoff``.
 
 Table 8 gives the threshold voltages that the block uses.
 
-.. table:: Table 8. Threshold voltages, run m9
+.. table:: Table 8. Threshold voltages, run signoff
 
    ============  ===========================  ============================
    Item          Limit                        Block
@@ -317,17 +324,17 @@ a 10% derate at every corner, and their power is their typical Liberty
 figure plus the specification's estimate at full activity. Table 9 lists the
 figures of this document that rest on those models. All are estimates.
 
-.. table:: Table 9. Figures resting on typical-only SRAM models, run m9
+.. table:: Table 9. Figures resting on typical-only SRAM models, run signoff
 
    ===========================  ==================================================
    Figure                       Value
    ===========================  ==================================================
-   Power, workload at TT        87.9 mW, of it 75.9 mW in the SRAMs: 49.9 mW their
+   Power, workload at TT        87.3 mW, of it 75.9 mW in the SRAMs: 49.9 mW their
                                 Liberty figures and 26.0 mW the specification's
                                 estimates
-   Supply current at 0.70 V     about 126 mA
-   Static IR drop               VDD 1.41% (9.85 mV), VSS 1.26% (8.81 mV)
+   Supply current at 0.70 V     about 125 mA
+   Static IR drop               VDD 1.40% (9.83 mV), VSS 1.26% (8.79 mV)
    Slack at macro pins          every path to or from a macro pin, at SS, TT and
-                                FF; the worst setup path of the block (+56.8 ps
+                                FF; the worst setup path of the block (+57.5 ps
                                 at SS) touches no macro
    ===========================  ==================================================

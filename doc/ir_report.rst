@@ -16,7 +16,8 @@ is fed only at M7 feed points that are block pins of VDD and VSS. Static IR
 drop is held to 3% of the supply (21 mV) on each rail, as
 *Kirton-RCE implementation specification*, section 9 requires.
 
-Every figure in this report comes from run m9 (commit 438aaec), the routed
+Every figure in this report comes from run signoff of release 1.1 (commit
+ed55767), the routed
 block that ``signoff`` signs off, judged in its power and ir checks. The power of the
 SRAM macros is an estimate, so every drop and power figure that includes it
 is an estimate too (section 3).
@@ -25,17 +26,17 @@ is an estimate too (section 3).
 ================
 
 The drop is solved for each rail at the power of the testbench's workload
-run (``test=workload``) in mode ``func`` at the typical corner TT, 87.92 mW
+run (``test=workload``) in mode ``func`` at the typical corner TT, 87.35 mW
 in all. Every feed point is held at its ideal voltage, and wire and via
-resistances are the kit's. Table 1 gives the result of run m9.
+resistances are the kit's. Table 1 gives the result of run signoff.
 
-.. table:: Table 1. Static IR drop per rail, run m9
+.. table:: Table 1. Static IR drop per rail, run signoff
 
    ====  ========  =====  =====  ==========  ==========================================================
    Rail  Worst mV  Worst  Limit  Average mV  Worst place (x, y in um)
    ====  ========  =====  =====  ==========  ==========================================================
-   VDD   9.85      1.41%  3%     0.58        u_copy.g_bank[1].g_word[0].buffer.macro (208.246, 110.112)
-   VSS   8.81      1.26%  3%     0.57        u_copy.g_bank[1].g_word[2].buffer.macro (208.246, 52.032)
+   VDD   9.83      1.40%  3%     0.57        u_copy.g_bank[1].g_word[0].buffer.macro (208.246, 110.112)
+   VSS   8.79      1.26%  3%     0.56        u_copy.g_bank[1].g_word[2].buffer.macro (208.246, 52.032)
    ====  ========  =====  =====  ==========  ==========================================================
 
 Both worst places lie on the east column of the frame buffer, whose macros
@@ -63,26 +64,26 @@ added estimates are both estimates, and they are listed apart in Tables 2
 and 3. Note that the Liberty figures alone (49.9 mW) are already above the
 specification's 26 mW for the macros.
 
-Table 2 splits the power of run m9 by group. The standard cells are split
+Table 2 splits the power of run signoff by group. The standard cells are split
 twice, once by component and once by kind, and each split adds up to their
 total.
 
-.. table:: Table 2. Power by group, run m9, TT
+.. table:: Table 2. Power by group, run signoff, TT
 
    ==============  ==================================  =====  ======
    Group           Part                                mW     Share
    ==============  ==================================  =====  ======
-   Standard cells  internal                            7.55   8.6%
-   Standard cells  switching                           4.43   5.0%
+   Standard cells  internal                            7.15   8.2%
+   Standard cells  switching                           4.26   4.9%
    Standard cells  leakage                             0.05   0.1%
-   Standard cells  clock                               3.35   3.8%
-   Standard cells  sequential                          5.13   5.8%
-   Standard cells  combinational                       3.54   4.0%
-   Standard cells  all                                 12.03  13.7%
-   SRAM macros     Liberty figures (estimate)          49.89  56.7%
-   SRAM macros     specification's figures (estimate)  26.00  29.6%
-   SRAM macros     all (estimate)                      75.89  86.3%
-   Block           all                                 87.92  100.0%
+   Standard cells  clock                               2.94   3.4%
+   Standard cells  sequential                          5.14   5.9%
+   Standard cells  combinational                       3.38   3.9%
+   Standard cells  all                                 11.46  13.1%
+   SRAM macros     Liberty figures (estimate)          49.89  57.1%
+   SRAM macros     specification's figures (estimate)  26.00  29.8%
+   SRAM macros     all (estimate)                      75.89  86.9%
+   Block           all                                 87.35  100.0%
    ==============  ==================================  =====  ======
 
 Table 3 gives the macros by type. The Liberty figure of each instance is
@@ -90,14 +91,14 @@ read from the per-instance power table of the power check, and the estimate
 added to it from the instance power that the ir check applies, so the two
 are measured apart and not assumed.
 
-.. table:: Table 3. SRAM macro power, run m9, estimates
+.. table:: Table 3. SRAM macro power, run signoff, estimates
 
    =================  =====  ==============  ===============  =====================  ======
    Macro              Count  Liberty corner  Liberty mW each  Specification mW each  All mW
    =================  =====  ==============  ===============  =====================  ======
    fakeram_256x128    1      tt_1.0_25.0     2.417            4.000                  6.42
    fakeram_256x64     4      tt_1.0_25.0     2.417            2.500                  19.67
-   fakeregfile_64x64  8      tt_1.0_25.0     4.723 to 4.730   1.500                  49.81
+   fakeregfile_64x64  8      tt_1.0_25.0     4.723 to 4.729   1.500                  49.81
    =================  =====  ==============  ===============  =====================  ======
 
 The run-time Liberty copies that the power check reads differ from the
@@ -120,9 +121,9 @@ so each net repeats every 40 um along both axes, half a pitch from the
 other. Across, the squares snap to the M7 strap grid, which makes the step
 between squares of one net 39.6 or 40.8 um. A lattice place whose square
 comes within 1 um of the keep-out is dropped, which removes one VDD place.
-Table 4 summarizes the feed points of run m9.
+Table 4 summarizes the feed points of run signoff.
 
-.. table:: Table 4. Feed points, run m9
+.. table:: Table 4. Feed points, run signoff
 
    ====  =====  ===========  ===============  ====  ============  ==========  ====
    Rail  Layer  Feed points  Size um          Bars  Pitch x um    Pitch y um  Gaps
@@ -135,7 +136,7 @@ Table 5 maps the squares by their centres, with north at the top.
 Coordinates are in um from the die's south-west corner. The gap at
 (127.6, 53.2) is the keep-out of the process and temperature monitor.
 
-.. table:: Table 5. Feed-point map, square centres in um, run m9
+.. table:: Table 5. Feed-point map, square centres in um, run signoff
 
    ========  ====  =====  =====  =====  =====  =====  ========  =====  =====  =====  =====
    y / x     7.6   26.8   47.2   67.6   86.8   107.2  127.6     146.8  167.2  187.6  206.8
@@ -154,16 +155,16 @@ The exact square of every feed point is written by the power grid stage to
 5 Run and method
 ================
 
-Run m9 is the flow of commit 438aaec from synthesis to GDS in
-``build/flow/m9/final.odb``. ``signoff run signoff/kirton_rce.toml -D
-run=m9`` judged it and read SIGNOFF PASS.
+Run signoff is ``make signoff`` in a clean clone of commit ed55767, from
+synthesis to GDS in ``build/flow/signoff/final.odb``. The ``signoff`` run
+inside it judged the block and read SIGNOFF PASS.
 
 Tables 1 to 4 were produced by ``scripts/power_ir_report.py`` from that run's
 sign-off folder:
 
 .. code-block:: text
 
-   python3 scripts/power_ir_report.py build/signoff/m9
+   python3 scripts/power_ir_report.py build/signoff/kirton_rce
 
 The script reads the folder's ``report.json``, the per-instance power table
 and the macros' run-time Liberty copies of the power check, the logs and

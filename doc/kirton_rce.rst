@@ -429,6 +429,9 @@ in run m10a). Release 1.0's tree read 446 to 601 ps there and 354 to 436 ps
 on sign-off's extraction at SS without derate, so the designed tree is
 expected at about 290 ps extracted, against a bound of 330 ps. That ratio
 comes from another tree, so the bound is judged on the routed block alone.
+On sign-off's extraction the registers read 305.6 to 347.4 ps in run m10
+and 311.6 to 354.1 ps in release 1.1, whose smaller cells the power goal
+needed, so the bound is missed (README, open items).
 The gates of widely spread groups (the completion FIFO words, 192 registers
 over 140 by 40 um, and the memory port queues, 332 over 35 by 110 um) set the
 latest branch, because their middle buffers lie up to 62 um from the gate.

@@ -9,7 +9,7 @@ Release 1.0: run signoff
 1 Run
 =====
 
-Commit 0124743 (tag v1.0) was cloned into an empty folder, and ``make
+Commit 0124743 was cloned into an empty folder, and ``make
 signoff THREADS=8`` ran once, without a resume, from synthesis to GDS, the
 M8/M9 check, the whole ``signoff`` run, the layout report, ``make
 handoff``, the four-state run and the scan shift simulation, in 66 minutes.

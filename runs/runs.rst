@@ -41,6 +41,14 @@ figure was not reached.
    m8        42a0fae  GDS        --      +73.4    0       +2.0     0         0      25,662
    m9        438aaec  GDS        56,694  +56.8    0       +2.2     0         0      25,662
    signoff   0124743  GDS        56,694  +56.8    0       +2.2     0         0      25,662
+   m10a      5339ae3  global     --      +88.5    0       -3.4     0         --     25,662
+                      route
+   m10       5339ae3  GDS        54,761  +119.1   0       +2.2     0         0      25,662
+   m10h      5339ae3  GDS        --      +119.1   0       +5.1     0         --     25,662
+   m10p      be19e92  clock      --      --       --      --       --        --     25,662
+                      tree
+   signoff   be19e92  GDS        55,033  +57.5    0       +8.4     0         0      25,662
+   signoff   ed55767  GDS        55,033  +57.5    0       +8.4     0         0      25,662
    ========  =======  =========  ======  =======  ======  =======  ========  =====  =========
 
 2 Records
@@ -96,3 +104,21 @@ figure was not reached.
 * *signoff (release 1.0)*: ``make signoff`` in a clean clone of commit
   0124743, uninterrupted, then ``--release``; SIGNOFF PASS in both, every
   figure equal to m9's (record in release_1_0.rst).
+* *m10a*: the clock pins under their sinks' centre, to global route on 4
+  threads; its stitched database served the tree trials of release 1.1
+  (record in closure_1_1.rst). Slack and hold are the flow's at global
+  route.
+* *m10*: the designed ``clk_core`` tree, whole flow and ``signoff``. It
+  failed the power goal (87.96 mW) and record, and missed hold at FF
+  (+2.2 ps) and the tree's insertion and skew bounds (closure_1_1.rst).
+* *m10h*: m10's routed database through the ECO again with a hold margin of
+  8 ps on 4 threads; hold is the flow's +5.1 ps at FF, and ``signoff`` was
+  not run on it.
+* *m10p*: the tree stage alone with the smaller tree cells of be19e92.
+* *signoff* (be19e92): ``make signoff`` in a clean clone; SIGNOFF FAIL on
+  record alone, whose figures then became release commit ed55767
+  (release_1_1.rst).
+* *signoff (release 1.1)*: ``make signoff THREADS=8`` in a clean clone of
+  commit ed55767, uninterrupted, 56 minutes, SIGNOFF PASS with 28 checks;
+  then ``--release`` beside the lock, SIGNOFF PASS with 29; every recorded
+  figure equal to the be19e92 run's (record in release_1_1.rst).

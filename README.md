@@ -10,91 +10,138 @@ entry to the new frame by compare-and-swap. The block is implemented flat as
 `kirton_rce` in ASAP7 on a seven-layer stack (M1 to M7), with `clk_core` at
 850 MHz, `clk_fabric` at 250 MHz and 13 SRAM macros.
 
-![Routed block, run m9](runs/route_m9.png)
+![Routed block, release 1.1 run signoff](runs/route_rel11.png)
 
 ## Sign-off state
 
-The whole `signoff` run on run m9 (commit 438aaec) reads **SIGNOFF PASS**
-for `kirton_rce`: 28 checks passed in both modes at SS, TT and FF, and
-frozen, antenna, rebuilt, levels and faults had nothing to judge.
-signoff/pending is empty, and the project's own scripts pass on the same
-run. Release 1.0 (commit 0124743, tag v1.0) is backed by run signoff, an
-uninterrupted `make signoff` with `make handoff` in a clean clone of that
-commit, followed by `signoff run signoff/kirton_rce.toml --release` on its
-folder. Both read SIGNOFF PASS (29 checks passed at release, lock
-included), and every figure equalled run m9's. The release record is
-runs/release_1_0.rst.
+Release 1.1 is commit ed55767. Its run signoff, one uninterrupted `make
+signoff THREADS=8` (with `make handoff`) in a clean clone of that commit,
+read **SIGNOFF PASS** for `kirton_rce` with 28 checks passed in both modes
+at SS, TT and FF (lock, frozen, antenna, rebuilt, levels and faults had
+nothing to judge there), and every project script passed. `signoff run
+signoff/kirton_rce.toml --release` on that build folder, from a second clone
+of the same commit beside the lock, read **SIGNOFF PASS** with 29 checks
+passed, lock among them (runs/release_1_1.rst). signoff/pending is empty.
+
+Release 1.1 meets its power, setup, hold, cell count, clock pin and slew
+targets. Three of its clock tree targets stay open: `clk_core` insertion
+(354.1 ps against 330), register skew (42.6 ps against 40) and hold
+buffers (2,046 against 2,000), each listed below with its attempts and
+cause. Release 1.0 (commit 0124743) stays as released.
 
 ## Targets and results
 
 The figures below were measured on the runs named, at the commits named.
 Run records are in runs/ and the table of runs in runs/runs.rst. Slack,
-slew, power and IR are `signoff`'s figures on its own extraction. Figures
-that rest on the typical-only SRAM models are estimates.
+slew, power and IR are `signoff`'s figures on its own extraction; the
+clock tree figures are the layout report's on `signoff`'s SS extraction,
+without derate. Figures that rest on the typical-only SRAM models are
+estimates. Release 1.0's figures are those of its run signoff at commit
+0124743, which equalled run m9's; release 1.1's are those of run signoff at
+commit ed55767.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Release 1.0 | Release 1.1 | State (1.1) |
 | --- | --- | --- | --- | --- |
-| Setup, `clk_core` 850 MHz, 5% OCV | slack >= 0 at SS, TT, FF | SS +56.8 ps, TT +236 ps, FF +337 ps (func); shift +5.9 ns | m9, 438aaec | met |
-| Hold at SS | slack >= 0, both modes | +20.4 ps | m9, 438aaec | met |
-| Hold at TT | slack >= 0, both modes | +9.3 ps | m9, 438aaec | met |
-| Hold at FF | slack >= 0, both modes | +2.2 ps | m9, 438aaec | met |
-| Clock pin slew at TT | <= 60 ps | 48.9 ps, 0 of 12,365 pins over | m9, 438aaec | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at SS, TT and FF | m9, 438aaec | met |
-| Port skew | 5% of the period | 24.6 ps against 58.8 ps (`clk_core`, SS) | m9, 438aaec | met |
-| Skew and insertion delay (own script) | reported | `clk_core` 354 to 436 ps, skew 82 ps; `clk_fabric` 179 to 205 ps (SS) | m9, 438aaec | reported |
-| Port budgets | mem 530 ps, lk and rt 410 ps, AHB-Lite 2.0 ns | input and output delays as budgeted, held by `signoff`'s sdc check at 3 corners; all port paths meet setup and hold | m9, 438aaec | met |
-| Redirect answer | <= 3 core cycles after the lookup enters | 3 cycles, checked on every lookup of the 12 testbench runs | m9, 438aaec | met |
-| Compare-and-select | one cycle | one register stage (implementation specification, section 4.1), timed at 850 MHz | m9, 438aaec | met |
-| Throughput `frame_cycles` | <= 128 | 128 (cold 130) | m9, 438aaec | met |
-| Cells | about 50,000 (`TRACKER_DEPTH` 4 to 12) | 51,773 synthesized; 56,694 routed, with 1,422 tree cells and 3,602 hold buffers | m9, 438aaec | met at depth 5 |
-| Utilization and outline | 52% at 1.7:1 at the floorplan; die_area_um2 <= 27,117 | 58.3% routed; 214.596 x 126.360 um, 27,116 um2 | m9, 438aaec | met, frozen |
-| Pin edges | memory port east, lookup and retarget west, AHB-Lite, clocks, resets and scan south | 700 east and 192 west on M4 and M6, 124 south on M5 and M7; floorplan check in CI | m9, 438aaec | met |
-| Keep-out | 14 x 14 um, 60% across, 40% up | empty of cells, wires and pins (floorplan check) | m7, 77b023a | met |
-| M7 feed points | 40 um pitch each net | VDD 32, VSS 33 squares of 10.144 um on M7, offset by 20 um; the kit has no bump cell, so each is a bump-sized M7 block pin over its net's straps | m9, 438aaec | met |
-| Static IR drop | <= 3% per rail | VDD 1.41% (9.85 mV), VSS 1.26% (8.81 mV), estimate | m9, 438aaec | met |
-| Power, workload at TT | reported | 87.9 mW: 12.0 mW standard cells; SRAMs 75.9 mW = 49.9 mW typical-only Liberty figures + 26.0 mW specification's estimates, both estimates | m9, 438aaec | reported |
-| SLVT share | <= 32% of instances | 0% (LVT and RVT only) | m9, 438aaec | met |
-| DRC, LVS, routing, antenna | clean | no marker beyond the 15 rules that stock blocks break (31,658 stock markers; the deck ran on 58 of the die's 286 windows, as `signoff` samples them); LVS and routing pass; ASAP7 has no antenna rules | m9, 438aaec | met |
-| Zero shapes on M8, M9 and their vias | 0 | 0 of 605,023 shapes (own script, `make signoff`) | signoff, 0124743 | met |
-| Scan chains | 16, one domain each, balanced within 10% | 15 `clk_core` chains of 780 to 781 flops, one `clk_fabric` chain of 653; shift simulation passes all 16 (own script) | m9, 438aaec | met |
-| Four-state reset run (own script) | no control output unknown after reset | passes for both resets together and each alone at the minimum length; netlist runs from all-ones, all-zero, random and unknown starts pass | RTL b09de6f; netlist m7 | met |
-| Testbench, gate simulation | every run passes | 12 of 12 on RTL; 24 of 24 on the netlists | m9, 438aaec | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | m9, 438aaec | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; every survivor answered (verification plan, section 4) | m9, 438aaec | met |
-| Equivalence, RTL against netlist, crossings | pass | pass (569 outputs, 12,365 registers; 12 crossing entries) | m9, 438aaec | met |
-| Hand-off views | made and checked | LEF, Liberty at SS, TT and FF, SPEF, netlists, SDC by mode, each checked (`make handoff`) | signoff, 0124743 | met |
-| `signoff` | SIGNOFF PASS | SIGNOFF PASS (28 passed) | m9, 438aaec | met |
+| Setup, `clk_core` 850 MHz, 5% OCV | >= 0 at SS, TT, FF; 1.1: no worse than +56.8 ps at SS | SS +56.8, TT +236, FF +337 ps; shift +5.9 ns | SS +57.5, TT +238.8, FF +332.4 ps; shift +5.9 ns | met |
+| Hold at SS, both modes | >= 0 | +20.4 ps | +25.4 ps | met |
+| Hold at TT, both modes | >= 0 | +9.3 ps | +15.8 ps | met |
+| Hold at FF, both modes | >= 0; 1.1: >= +5 ps | +2.2 ps | +8.4 ps | met |
+| Hold buffers in the routed block | 1.1: <= 2,000 | 3,602 | 2,046 (by class in runs/closure_1_1.rst, Table 2) | **open** |
+| Clock pin slew at TT | <= 60 ps | 48.9 ps | 55.1 ps, 0 pins over | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | 0 pins over at SS, TT and FF | met |
+| Port skew | 5% of the period | 24.6 ps against 58.8 ps | 16.5 ps against 58.8 ps | met |
+| Clock pins | 1.1: on the south edge under each tree's sinks' centre | `clk_core` at x 199.116, `clk_fabric` at x 122.220 | `clk_core` at x 104.508 (centre 104.6), `clk_fabric` at x 90.972 (centre 91.0), on M5; no other pin moved (floorplan check in CI) | met |
+| `clk_core` insertion at SS | 1.1: <= 330 ps | 354 to 436 ps | registers 311.6 to 354.1 ps, SRAM pins 279.9 to 300.0 ps | **open** |
+| `clk_core` skew at SS | 1.1: <= 40 ps | 82 ps | 42.6 ps among registers (`signoff`'s own clock skew figure 39.9 ps); SRAM pins 45.6 ps before the registers' mean, by design | **open** |
+| Tree report (own script) | 1.1: levels and where the latency goes | -- | latest register: pin 9.0, trunk 181.8, gate 58.5, middle 53.6, leaf 51.2 ps; cells: root 1, trunk 23, gate level 141, middle 174, leaf 631, delay 396 | met |
+| `clk_fabric` insertion at SS | reported | 179 to 205 ps | 166.4 to 194.9 ps, skew 28.5 ps | reported |
+| Port budgets | mem 530 ps, lk and rt 410 ps, AHB-Lite 2.0 ns | as budgeted; all port paths meet setup and hold | as budgeted; all port paths meet setup and hold | met |
+| Redirect answer | <= 3 core cycles after the lookup enters | 3 cycles | 3 cycles, checked on every lookup of the 12 testbench runs | met |
+| Compare-and-select | one cycle | one register stage | one register stage (implementation specification, section 4.1), timed at 850 MHz | met |
+| Throughput `frame_cycles` | <= 128 | 128 (cold 130) | 128 (cold 130) | met |
+| Cells | about 50,000 (`TRACKER_DEPTH` 4 to 12); 1.1: <= 55,200 routed | 51,773 synthesized; 56,694 routed | 51,773 synthesized; 55,033 routed, with 1,322 tree cells and 2,046 hold buffers | met |
+| Utilization and outline | 52% at 1.7:1 at the floorplan; die_area_um2 <= 27,117 | 58.3% routed; 27,116 um2 | 57.5% routed; 214.596 x 126.360 um, 27,116 um2 | met, frozen |
+| Pin edges | memory port east, lookup and retarget west, AHB-Lite, clocks, resets and scan south | as specified | 700 east and 192 west on M4 and M6, 124 south on M5 and M7 (floorplan check) | met |
+| Keep-out | 14 x 14 um, 60% across, 40% up | empty (run m7) | empty of cells, wires and pins, centre 0.074 um from its place (floorplan check) | met |
+| M7 feed points | 40 um pitch each net | VDD 32, VSS 33 | VDD 32, VSS 33 squares of 10.144 um on M7, offset by 20 um; the kit has no bump cell, so each is a bump-sized M7 block pin | met |
+| Static IR drop | <= 3% per rail | VDD 1.41%, VSS 1.26% | VDD 1.40% (9.83 mV), VSS 1.26% (8.79 mV), estimate | met |
+| Standard-cell power, workload at TT | 1.1: <= 11.5 mW, clock network <= 3.0 mW | 12.07 mW, clock 3.35 mW | 11.46 mW: clock 2.94, sequential 5.14, combinational 3.38, leakage 0.05 mW | met |
+| Power, workload at TT (`power_mw` goal) | 1.1: <= 87.35 mW | 87.92 mW | 87.349 mW: SRAMs 75.89 mW = 49.89 typical-only Liberty + 26.00 specification's estimates, both estimates | met |
+| SLVT share | <= 32% of instances | 0% | 0% (LVT and RVT only) | met |
+| DRC, LVS, routing, antenna | clean | clean beyond the stock rules | no marker beyond the 14 rules that stock blocks break (31,457 stock markers; the deck ran on 58 of the die's 286 windows, as `signoff` samples them); LVS and routing pass; ASAP7 has no antenna rules | met |
+| Zero shapes on M8, M9 and their vias | 0 | 0 | 0 (own script) | met |
+| Scan chains | 16, one domain each, balanced within 10% | 15 of 780 to 781, one of 653 | 15 `clk_core` chains of 780 to 781 flops, one `clk_fabric` chain of 653; shift simulation passes all 16 (own script) | met |
+| Four-state reset run (own script) | no control output unknown after reset | passes (RTL b09de6f; netlist m7) | passes for both resets together and each alone at the minimum length (`make xprop`); netlist runs from all-ones, all-zero, random and unknown starts pass (`make gate-reset`, `make gate-xprop` on the release netlist) | met |
+| Testbench, gate simulation | every run passes | 12 of 12; 24 of 24 | 12 of 12 on RTL; 24 of 24 on the netlists | met |
+| Coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7% of lines, 98.9% of branches | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30, 18 of 20 | 29 of 30 and 18 of 20; every survivor answered (verification plan, section 4) | met |
+| Equivalence, RTL against netlist, crossings | pass | pass | pass (569 outputs, 12,365 registers; 12 crossing entries) | met |
+| Hand-off views | made and checked | made and checked | LEF, Liberty at SS, TT and FF, SPEF, netlists, SDC by mode, each checked (`make handoff`) | met |
+| `signoff` | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS: 28 passed in `make signoff`, 29 with lock at `--release`; the power goal is one of them | met |
 
-Closed: every target above, with the hold and clock slew misses of run m4
-fixed at their causes (scan chain heads far from their pins, clock leaves
-sized without a slew check), a core reset sequencer that leaves an unknown
-power-up state, and a routed ECO that inserts and routes hold buffers (run
-m8, records closure_m7.rst and eco_trial.rst). Open, with no target
-failing: the `clk_core` pin lies at the east end of the south edge, which
-adds about 30 ps to every insertion delay; the SRAM power adds the
-specification's full-activity estimates to the models' own typical figures,
-which may count some power twice and makes power and IR pessimistic; the
-DRC deck runs on a sample of windows; and three mutants survive
-`signoff`'s draw, answered by unit tests and an argument.
+Open in release 1.1, each after three attempts (runs/closure_1_1.rst):
+
+- `clk_core` insertion, 354.1 ps against 330 ps. Attempts: the trial trees
+  at the tree stage (trials 1 to 8), run m10 with BUFx12 leaves (347.4 ps,
+  the best) and the release with the smaller cells that the power goal
+  needed (354.1 ps). Cause: seven cells from the pin to a register (root,
+  four trunk levels, gate, middle, leaf) at about 30 ps each, the gate and
+  middle wires of the widely spread completion FIFO and memory port queue
+  gates (up to 62 um), and delay cells sized on placement parasitics that
+  shrink less than wire once extracted.
+- Register skew, 42.6 ps against 40 ps (41.7 ps in m10). Cause: branches
+  are balanced on placement parasitics to within 10 ps at SS; on the
+  extraction the wire-heavy branches come out faster than the branches
+  balanced with delay cells, and the spread inside the wide gates' branches
+  is not balanced (review finding C2). A second balance on the routed
+  block was not written.
+- Hold buffers, 2,046 against 2,000 (1,813 in m10, where hold at FF was
+  +2.2 ps). The ECO margin that lifted hold at FF to +8.4 ps added 48
+  buffers and 482 threshold swaps. Most remaining buffers sit on register
+  paths whose capture is clocked 25 ps or more after launch at FF.
+
+Other open points: the SRAM power adds the specification's full-activity
+estimates to the models' own typical figures, which may count some power
+twice; the DRC deck runs on a sample of windows; three mutants survive
+`signoff`'s draw, answered by unit tests and an argument; the power goal
+is met by 0.001 mW; `clk_fabric` keeps the stock tree builder.
+`signoff`'s rtl check settles 337 of its 39,512 compare points (the memory
+port queue's beat registers) by 20,000 random cycles rather than by proof,
+and leaves out `mem_wr_tag[9]`, which is unknown in the RTL's random cycles;
+its equivalence check compares with `scan_en` at 0 only, and shift is
+simulated by the project's own scan shift run. The hold buffer table's
+Liberty loading repeats the layout report's (found by the duplicates tool,
+not yet shared).
 
 **RTL freeze** was declared at commit 9745536. The one later RTL change,
 the reset sequencer (commit b09de6f), was made for a failing own check and
 is covered by review finding T3. The outline is frozen at 214.596 x 126.360
-um.
+um. Release 1.1 changes no RTL.
 
 The block is one flat level, so the flat timing script across a hierarchy
 does not apply.
+
+## Release 1.1
+
+| Item | Value |
+| --- | --- |
+| Commit | ed55767 |
+| Run | signoff: `make signoff THREADS=8` in a clean clone, then `signoff run signoff/kirton_rce.toml --release` beside the lock |
+| Verdict | SIGNOFF PASS in `make signoff` (28 passed) and at `--release` (29 passed), runs/release_1_1.rst |
+| What changed | a designed `clk_core` tree (flow/core_tree.tcl, specification section 7.2), both clock pins under their sinks' centre, the ECO's hold margin, the hold buffer table, the layout report's tree levels, the `power_mw` goal |
+| Pins moved | `clk_core` from x 199.116 to x 104.508 um and `clk_fabric` from x 122.220 to x 90.972 um on the south edge, both on M5; no other pin moved |
+| Before and after | setup at SS +56.8 to +57.5 ps; hold at FF +2.2 to +8.4 ps; hold buffers 3,602 to 2,046; routed cells 56,694 to 55,033; `clk_core` 354 to 436 ps (skew 82) to 311.6 to 354.1 ps (skew 42.6); clock network power 3.35 to 2.94 mW; standard cells 12.07 to 11.46 mW; block 87.92 to 87.35 mW |
+| Still open | `clk_core` insertion and skew, hold buffer count (above) |
+| Views | routed database and DEF, GDS, abstract LEF, Liberty models and SPEF at SS, TT and FF, Verilog netlists with and without physical cells, SDC of each mode with propagated clocks (`make handoff RUN=signoff`, build/handoff/signoff) |
+| Documents | doc/integration.rst (chip integration), doc/ir_report.rst (IR drop and power) |
 
 ## Release 1.0
 
 | Item | Value |
 | --- | --- |
-| Commit | 0124743, tag v1.0 |
+| Commit | 0124743 |
 | Run | signoff: `make signoff THREADS=8` in a clean clone, then `signoff run signoff/kirton_rce.toml --release` |
 | Verdict | SIGNOFF PASS in `make signoff` and at `--release` (runs/release_1_0.rst) |
-| Views | routed database and DEF, GDS, abstract LEF, Liberty models and SPEF at SS, TT and FF, Verilog netlists with and without physical cells, SDC of each mode with propagated clocks |
-| Where | `make handoff RUN=signoff` writes them to build/handoff/signoff, listed with their checks in MANIFEST.txt |
-| Documents | doc/integration.rst (chip integration), doc/ir_report.rst (IR drop and power) |
 
 ## Documents
 
@@ -126,7 +173,7 @@ block. `make model` also needs Debian's `rumur`.
 | `make ci` | lock, reference model tests, GDS layer check self-test, testbench and mutants through `signoff`, flow through placement, floorplan check, `signoff --early`, scan stitching with its self-test, four-state check self-test |
 | `make final RUN=name` | synthesis to GDS into build/flow/name, each stage redone only when its inputs change |
 | `make handoff RUN=name` | hand-off views of a routed run into build/handoff/name (database, DEF, GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists with and without fill, decap and tap cells, SDC by mode), each checked and listed in MANIFEST.txt; `make handoff-selftest` feeds each check a bad view |
-| `make signoff` | the flow to GDS in build/flow/signoff, the M8/M9 check, the whole `signoff` run, the layout report, the four-state run and the scan shift simulation, outside CI |
+| `make signoff` | the flow to GDS in build/flow/signoff, the M8/M9 check, the whole `signoff` run, the layout report with the clock tree's levels, the hold buffer table, the hand-off views, the four-state run and the scan shift simulation, outside CI |
 | `signoff run signoff/kirton_rce.toml -D run=name` | `signoff` on another run's folder |
 | `make scan-shift RUN=name` | shift simulation through all 16 chains of a stitched netlist |
 | `make xprop`, `make gate-reset RUN=name` | four-state reset run of the RTL; netlist reset runs from known start states |
