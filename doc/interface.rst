@@ -524,9 +524,11 @@ on write.
    ======  ================  ====  =====  =======================================
    Offset  Name              Type  Reset  Fields
    ======  ================  ====  =====  =======================================
-   0x000   ``ID``            RO    --     [31:16] 16'h5243, [15:8] version 8'h01,
+   0x000   ``ID``            RO    --     [31:16] 16'h5243, [15:8] version 8'h02
+                                          (8'h01 before release 1.2),
                                           [7:0] ``TRACKER_DEPTH``
-   0x004   ``CTRL``          RW    0      [0] ENABLE, [1] IRQ_ENABLE
+   0x004   ``CTRL``          RW    0      [0] ENABLE, [1] IRQ_ENABLE,
+                                          [12:8] IRQ_THRESHOLD (new in 1.2)
    0x008   ``STATUS``        RO    --     [0] IDLE, [1] CORE_RESET,
                                           [2] DESC_FULL, [3] CPL_VALID,
                                           [8:4] CPL_COUNT
@@ -551,6 +553,8 @@ on write.
    0x048   ``CPL_MOVED_LO``  RO    --     moved mask, lines 31 to 0
    0x04C   ``CPL_MOVED_HI``  RO    --     moved mask, lines 63 to 32
    0x050   ``CPL_POP``       WO    --     any value: remove the head record
+   0x054   ``IRQ_HOLDOFF``   RW    0      [11:0] hold-off in ``clk_fabric``
+                                          cycles (new in 1.2)
    ======  ================  ====  =====  =======================================
 
 ``STATUS`` fields:
@@ -569,8 +573,10 @@ ERROR and ignored. The core takes the arena base with each MOVE, so a walk
 keeps its arena through a fabric reset.
 
 The ``CPL_*`` registers show the record at the head of the completion FIFO,
-and read 0 when it is empty. ``irq`` is high while IRQ_ENABLE and CPL_VALID
-are both 1. It is driven from a register.
+and read 0 when it is empty. ``irq`` follows section 8.5.
+
+Before release 1.2, offset 0x054 was unmapped and answered with ERROR, and
+``CTRL[12:8]`` read 0.
 
 8.3 Descriptors
 ---------------
@@ -625,6 +631,34 @@ reads (cache hits excluded), and saturate at 1,023. The swap counts saturate
 at 65,535. The moved mask has bit *i* set when line *i* was MOVED when the
 record was written, so it is all ones for a frame that completed and zero for
 SAME_FRAME.
+
+8.5 Completion interrupt
+------------------------
+
+New in release 1.2. ``irq`` lets firmware take several completion records per
+interrupt. It is driven from a register in the ``clk_fabric`` domain. At each
+rising edge of ``clk_fabric``, ``irq`` takes the value 1 if, in the cycle
+before the edge, IRQ_ENABLE and CPL_VALID are 1 and either of these holds:
+
+* CPL_COUNT >= IRQ_THRESHOLD;
+* the wait count >= IRQ_HOLDOFF.
+
+Otherwise it takes the value 0. The wait count is an internal count of
+``clk_fabric`` cycles, 0 to 4,095. It is 0 in every cycle in which CPL_VALID
+is 0. At each rising edge it becomes 0 if a ``CPL_POP`` write that is answered
+OKAY ends its address phase at that edge, and otherwise rises by one while
+CPL_VALID is 1, holding at 4,095. It therefore counts the cycles since
+CPL_VALID last rose or since the last pop, whichever is later. A pop removes
+the head record and clears the wait count at the same edge, so ``irq`` is
+judged on the new CPL_COUNT one edge later.
+
+IRQ_THRESHOLD takes any value from 0 to 31 and reads back as written. Since
+CPL_COUNT is at most 16, a threshold from 17 to 31 is never reached, and only
+the hold-off raises ``irq``. A threshold of 0 or 1, or a hold-off of 0, gives
+the behaviour of release 1.1, in which ``irq`` is high while IRQ_ENABLE and
+CPL_VALID are both 1. A fabric reset clears IRQ_THRESHOLD, IRQ_HOLDOFF and the
+wait count. A core reset leaves them, and its ABANDONED records count like any
+other.
 
 9 Operation
 ===========

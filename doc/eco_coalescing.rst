@@ -1,0 +1,177 @@
+.. ============================================================================
+.. eco_coalescing.rst  Release 1.2 ECO plan, interrupt coalescing
+.. ============================================================================
+
+=============================================
+Kirton-RCE release 1.2: interrupt coalescing
+=============================================
+
+1 Design
+========
+
+Release 1.2 adds coalescing to the completion interrupt, so that firmware can
+take several completion records per interrupt. The function is given in
+*Kirton-RCE interface specification*, section 8.5: ``irq`` is raised when
+CPL_COUNT reaches IRQ_THRESHOLD (``CTRL[12:8]``) or when the oldest unserved
+record has waited IRQ_HOLDOFF (offset 0x054) ``clk_fabric`` cycles. With both
+fields at 0, ``irq`` is that of release 1.1.
+
+Release 1.1 is signed off and stays as released. The change is made as an
+ECO on its routed database, so that no cell of 1.1 moves and only the nets
+that the change touches are routed again. The RTL and testbench of 1.1 are
+frozen, and the change to them is held as patches that the build applies to
+a copy. No port is added or removed, and every new register is in the
+``clk_fabric`` domain, so no crossing is added.
+
+2 Function
+==========
+
+2.1 RTL change
+--------------
+
+The patched ``rce_ahb_slave`` maps offset 0x054 (register index 21) and
+instantiates a new unit, ``rce_irq_coalesce``, which holds the new state:
+
+.. table:: Table 1. New registers
+
+   ======================  =====  ============================================
+   Register                Bits   Clock
+   ======================  =====  ============================================
+   ``threshold``           5      gated, enable: CTRL write, IRQ_HOLDOFF
+                                  write or fabric reset
+   ``holdoff``             12     same gate as ``threshold``
+   ``wait_count``          12     gated, enable: CPL_VALID or fabric reset
+   ======================  =====  ============================================
+
+The wait count is cleared by a fabric reset or by an OKAY ``CPL_POP`` write
+at the end of its address phase, and otherwise rises by one up to 4,095. Its
+clock stops while the completion FIFO is empty. The FIFO empties only by a
+pop, which clears the count at the same edge, or by a reset of both domains,
+which clears it through the fabric reset one edge before the read side
+empties, so the count is 0 whenever CPL_VALID is 0. The unit gives one
+combinational output, ``due`` = (CPL_COUNT >= ``threshold``) or
+(``wait_count`` >= ``holdoff``), and the existing ``irq`` register takes
+IRQ_ENABLE and CPL_VALID and ``due``.
+
+2.2 Changes at existing registers
+---------------------------------
+
+The synthesized netlist keeps register names but not the names of the logic
+between them, so the ECO changes the next state of existing registers at
+their D pins. Each new next state is written as a function of the old one,
+of ports and of register outputs, as listed in Table 2. The signals are:
+
+* *access*: ``ahb_hsel`` and ``ahb_htrans[1]`` and ``ahb_hready`` and
+  ``ahb_hreadyout`` and not the fabric reset;
+* *hit*: *access* and ``ahb_haddr`` = 0x054 and ``ahb_hsize`` = 3'b010;
+* *busy*: the data phase of an OKAY register write (``write_phase``) or a
+  descriptor push (``desc_push``) is in progress;
+* *load(r)*: ``ahb_hrdata`` loads the register *r* in this cycle, either as a
+  held read (``read_wait`` and ``read_register`` = *r*) or as a read without
+  wait state (*access*, a read, address *r*, a word access, not *busy*);
+* *pop*: *access* and a write to 0x050 by a word access while CPL_VALID is 1.
+
+In release 1.1 every access to 0x054 was answered with ERROR, so under *hit*
+the old next state is that of an ERROR; a held read never named register 21;
+and a read of register 21 loaded 0.
+
+.. table:: Table 2. New next states
+
+   =====================  =====================================================
+   Register               New next state
+   =====================  =====================================================
+   ``ahb_hreadyout``      *hit* ? not (read and *busy*) : old
+   ``ahb_hresp``          *hit* ? 0 : old
+   ``write_pending``      *hit* ? write : old
+   ``write_phase``        *hit* ? write : old
+   ``read_wait``          *hit* ? (read and *busy*) : old
+   ``ahb_hrdata[11:0]``   old, or ``holdoff`` under *load(21)*
+   ``ahb_hrdata[12:8]``   old, or ``threshold`` under *load(1)*
+   ``ahb_hrdata[8]``      old and not *load(0)* (version 8'h01 to 8'h02)
+   ``ahb_hrdata[9]``      old or *load(0)*
+   ``irq``                old and ``due``
+   =====================  =====================================================
+
+Under *hit* the slave is in its normal branch, since a transfer is taken only
+while ``ahb_hreadyout`` is 1, which excludes a pending push and a held read.
+``read_register`` already stores all five address bits, so register 21 needs
+no change there. CPL_COUNT and CPL_VALID are taken from the completion FIFO's
+read-side registers (``rd_count``, ``rd_empty_held``) and the read-side reset
+(``cpl_rd_rst``).
+
+2.3 Cone
+--------
+
+The ECO's logic is one small module, ``eco1_cone``. It instantiates the
+patched ``rce_irq_coalesce`` as written in the patched RTL, and forms Table 2
+from the old next states and the register outputs. It is synthesized with
+the flow's Yosys and ABC settings and the same cell libraries, and its cells
+are added to the database under names that begin with ``eco1_``. The new
+registers keep the names that synthesis of the patched RTL gives them. The
+equivalence check compares the final netlist with a synthesis of the whole
+patched RTL, register by register, so it proves Table 2 and the cone
+together.
+
+3 Physical plan
+===============
+
+3.1 Start
+---------
+
+The start is the routed, filled database of release 1.1 as ``make signoff``
+rebuilds it. Every instance of it is fixed during the ECO. The AHB-Lite
+slave's registers sit in the south of the block, between x = 75 um and 154 um
+and y = 3 um and 24 um, most of them near (89, 21) um.
+
+3.2 Placement
+-------------
+
+Each new cell is first put at the centre of the existing pins that it
+connects to, or at the centre of the slave's registers if it connects to none.
+The filler cells in a window around the new cells are removed, the new cells
+are legalized into the freed sites with every other cell fixed, and the rows
+are filled again. The only start cells that leave are those fillers, and the
+sign-off configuration names them as the one exception of the frozen
+placement.
+
+3.3 Clocks and scan
+-------------------
+
+The two new clock gates take their clock from the ``clk_fabric`` leaf net
+that feeds the slave's existing gates. Their gated nets are short and drive
+17 and 12 flip-flops. The new flip-flops are scan flops of the same cell as
+the slave's, with ``scan_en`` on SE. They are stitched into the ``clk_fabric``
+chain (chain 15, 653 flops in 1.1) in one run ordered by location, between
+two existing flops of that chain next to the ECO region, which gives 682
+flops, still shorter than the ``clk_core`` chains of 780 and 781. The scan
+shift simulation runs on the ECO netlist with the new chain lengths.
+
+3.4 Routing and timing
+----------------------
+
+Only the nets that the ECO creates or reconnects lose their wires and are
+routed again: the new nets, the old D-pin nets that the cone now reads, the
+nets of the input buffers and registers that gain a load, the clock leaf net
+and the two scan nets that the stitch breaks. The global router runs in its
+incremental mode and the detailed router routes those nets alone. Hold on
+the new paths is repaired with buffers of the flow's hold cell, placed and
+routed the same way, and timing is checked on extracted parasitics at SS, TT
+and FF in both modes.
+
+3.5 Limits of the ECO
+---------------------
+
+.. table:: Table 3. ECO size limits
+
+   =====================================  =======================
+   Figure                                 Limit
+   =====================================  =======================
+   Cells moved                            0
+   Cells resized                          50
+   Nets routed again                      2% of 54,911 signal nets
+   Cells added, fill aside                500
+   Setup slack at SS                      +52.5 ps
+   Hold slack at FF / SS and TT           +5 ps / 0
+   ``clk_core`` insertion and skew        within 2 ps of 1.1
+   ``power_mw``                           87.40
+   =====================================  =======================
