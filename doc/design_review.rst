@@ -278,9 +278,11 @@ cover C1 to C13 are recorded in the closure record of release 1.1.
        branch, and a west register shares only the trunk with a free
        neighbour.
      - moderate
-     - Not taken in release 1.1. Cloning a gate for each trunk end's tile
-       changes the netlist's clock gating, which the frozen RTL fixes. The
-       latest branch is reported.
+     - Not taken in release 1.1, and the latest branch is reported. A
+       gate cloned for each trunk end's tile is a netlist change that the
+       RTL freeze allows, since sign-off's logic and equivalence checks
+       accept cloned gates. Cloning, with a second balance of the tree on
+       extracted parasitics, is the next step for the open tree targets.
      - Run m10, layout report.
    * - C5
      - The SRAM offset was aimed at 30 ps at SS, about 20 ps at FF, which

@@ -12,8 +12,9 @@ Kirton-RCE release 1.2: interrupt coalescing
 Release 1.2 adds coalescing to the completion interrupt, so that firmware can
 take several completion records per interrupt. The function is given in
 *Kirton-RCE interface specification*, section 8.5: ``irq`` is raised when
-CPL_COUNT reaches IRQ_THRESHOLD (``CTRL[12:8]``) or when the oldest unserved
-record has waited IRQ_HOLDOFF (offset 0x054) ``clk_fabric`` cycles. With both
+CPL_COUNT reaches IRQ_THRESHOLD (``CTRL[12:8]``) or when IRQ_HOLDOFF (offset
+0x054) ``clk_fabric`` cycles have passed since CPL_VALID rose or since the
+last pop, whichever is later. With both
 fields at 0, ``irq`` is that of release 1.1.
 
 Release 1.1 is signed off and stays as released. The change is made as an
@@ -47,7 +48,7 @@ The wait count is cleared by a fabric reset or by an OKAY ``CPL_POP`` write
 at the end of its address phase, and otherwise rises by one up to 4,095. Its
 clock stops while the completion FIFO is empty. The FIFO empties only by a
 pop, which clears the count at the same edge, or by a reset of both domains,
-which clears it through the fabric reset one edge before the read side
+which clears it through the fabric reset at the edge at which the read side
 empties, so the count is 0 whenever CPL_VALID is 0. The unit gives one
 combinational output, ``due`` = (CPL_COUNT >= ``threshold``) or
 (``wait_count`` >= ``holdoff``), and the existing ``irq`` register takes
@@ -64,8 +65,10 @@ of ports and of register outputs, as listed in Table 2. The signals are:
 * *access*: ``ahb_hsel`` and ``ahb_htrans[1]`` and ``ahb_hready`` and
   ``ahb_hreadyout`` and not the fabric reset;
 * *hit*: *access* and ``ahb_haddr`` = 0x054 and ``ahb_hsize`` = 3'b010;
-* *busy*: the data phase of an OKAY register write (``write_phase``) or a
-  descriptor push (``desc_push``) is in progress;
+* *answer*: *hit* and not ``push_wait``, since the slave's response logic
+  tests the push wait ahead of the address phase;
+* *busy*: ``write_phase`` or ``desc_push``, the terms of release 1.1's held
+  read;
 * *load(r)*: ``ahb_hrdata`` loads the register *r* in this cycle, either as a
   held read (``read_wait`` and ``read_register`` = *r*) or as a read without
   wait state (*access*, a read, address *r*, a word access, not *busy*);
@@ -80,8 +83,8 @@ and a read of register 21 loaded 0.
    =====================  =====================================================
    Register               New next state
    =====================  =====================================================
-   ``ahb_hreadyout``      *hit* ? not (read and *busy*) : old
-   ``ahb_hresp``          *hit* ? 0 : old
+   ``ahb_hreadyout``      *answer* ? not (read and *busy*) : old
+   ``ahb_hresp``          *answer* ? 0 : old
    ``write_pending``      *hit* ? write : old
    ``write_phase``        *hit* ? write : old
    ``read_wait``          *hit* ? (read and *busy*) : old
@@ -92,10 +95,14 @@ and a read of register 21 loaded 0.
    ``irq``                old and ``due``
    =====================  =====================================================
 
-Under *hit* the slave is in its normal branch, since a transfer is taken only
-while ``ahb_hreadyout`` is 1, which excludes a pending push and a held read.
-``read_register`` already stores all five address bits, so register 21 needs
-no change there. CPL_COUNT and CPL_VALID are taken from the completion FIFO's
+The equivalence check compares next states from any register values, the
+unreachable ones included, so each row follows the priority of the patched
+RTL and not only its reachable states. That is why ``ahb_hreadyout`` and
+``ahb_hresp`` take *answer*, and why *load(r)* takes ``read_register`` when
+``read_wait`` is 1 whatever the address phase holds. The address registers
+(``read_register``, and the write target, which synthesis merges with it)
+load the address of every cycle, error or not, and already hold all five
+bits, so register 21 needs no change there. CPL_COUNT and CPL_VALID are taken from the completion FIFO's
 read-side registers (``rd_count``, ``rd_empty_held``) and the read-side reset
 (``cpl_rd_rst``).
 
@@ -138,21 +145,26 @@ placement.
 -------------------
 
 The two new clock gates take their clock from the ``clk_fabric`` leaf net
-that feeds the slave's existing gates. Their gated nets are short and drive
-17 and 12 flip-flops. The new flip-flops are scan flops of the same cell as
-the slave's, with ``scan_en`` on SE. They are stitched into the ``clk_fabric``
-chain (chain 15, 653 flops in 1.1) in one run ordered by location, between
-two existing flops of that chain next to the ECO region, which gives 682
-flops, still shorter than the ``clk_core`` chains of 780 and 781. The scan
+that feeds the slave's existing gates, and their test enable from the same
+``scan_en`` net as those gates, so that they are open in shift mode. Their
+gated nets are short and drive 17 and 12 flip-flops. The new flip-flops are
+scan flops of the same cell as the slave's, with the ``scan_en`` net of
+their chain neighbour on SE. They are stitched into the ``clk_fabric`` chain
+(chain 15, 653 flops in 1.1) in one run ordered by location, between two
+consecutive flops of that chain next to the ECO region, which breaks one
+scan net and gives 682 flops, still shorter than the ``clk_core`` chains of
+780 and 781. ``clk_fabric`` insertion and skew, and the skew at the AHB-Lite
+port registers, are reported before and after the ECO. The scan
 shift simulation runs on the ECO netlist with the new chain lengths.
 
 3.4 Routing and timing
 ----------------------
 
 Only the nets that the ECO creates or reconnects lose their wires and are
-routed again: the new nets, the old D-pin nets that the cone now reads, the
-nets of the input buffers and registers that gain a load, the clock leaf net
-and the two scan nets that the stitch breaks. The global router runs in its
+routed again. They are found by query as every net that gains or loses a
+pin: the new nets, the old D-pin nets that the cone now reads, the nets of
+the input buffers and registers that gain a load, the clock leaf net, the
+``scan_en`` nets and the scan net that the stitch breaks. The global router runs in its
 incremental mode and the detailed router routes those nets alone. Hold on
 the new paths is repaired with buffers of the flow's hold cell, placed and
 routed the same way, and timing is checked on extracted parasitics at SS, TT
@@ -167,7 +179,7 @@ and FF in both modes.
    Figure                                 Limit
    =====================================  =======================
    Cells moved                            0
-   Cells resized                          50
+   Cells resized                          50 (the ECO resizes none)
    Nets routed again                      2% of 54,911 signal nets
    Cells added, fill aside                500
    Setup slack at SS                      +52.5 ps
@@ -175,3 +187,16 @@ and FF in both modes.
    ``clk_core`` insertion and skew        within 2 ps of 1.1
    ``power_mw``                           87.40
    =====================================  =======================
+
+3.6 Tests
+---------
+
+The testbench patch adds the run ``coalesce``, which scoreboards ``irq``
+cycle by cycle against section 8.5 and covers thresholds 0, 1, 16 and above
+16, hold-offs 0, 1 and 4,095 with a record held past saturation, a pop during
+a wait, records arriving while ``irq`` is high, IRQ_ENABLE dropped and raised,
+a fabric reset in the middle of a wait, a core reset whose ABANDONED records
+arrive during a wait, and an access to IRQ_HOLDOFF in the first cycle after a
+fabric reset. The released checks that the change alters (ID version, CTRL
+read-back, 0x054 no longer unmapped) are updated.
+

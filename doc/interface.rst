@@ -645,10 +645,12 @@ before the edge, IRQ_ENABLE and CPL_VALID are 1 and either of these holds:
 
 Otherwise it takes the value 0. The wait count is an internal count of
 ``clk_fabric`` cycles, 0 to 4,095. It is 0 in every cycle in which CPL_VALID
-is 0. At each rising edge it becomes 0 if a ``CPL_POP`` write that is answered
-OKAY ends its address phase at that edge, and otherwise rises by one while
-CPL_VALID is 1, holding at 4,095. It therefore counts the cycles since
-CPL_VALID last rose or since the last pop, whichever is later. A pop removes
+is 0, and it is cleared at every edge while the fabric domain is in reset.
+At each rising edge it becomes 0 if a
+``CPL_POP`` write that is answered OKAY ends its address phase at that edge,
+and otherwise rises by one if CPL_VALID was 1 in the cycle before the edge,
+holding at 4,095. It therefore counts the cycles since CPL_VALID last rose,
+since the last pop or since the end of a fabric reset, whichever is latest. A pop removes
 the head record and clears the wait count at the same edge, so ``irq`` is
 judged on the new CPL_COUNT one edge later.
 

@@ -32,7 +32,19 @@ signoff:
 	$(call signoff_part,handoff,$(SIGNOFF_MAKE) handoff,views and their checks in build/handoff/$(SIGNOFF_RUN))
 	$(call signoff_part,xprop,$(SIGNOFF_MAKE) xprop,four-state run after reset)
 	$(call signoff_part,scan-shift,$(SIGNOFF_MAKE) scan-shift,shift through every chain)
+	$(call signoff_part,eco1-flow,$(MAKE) --no-print-directory eco THREADS=$(THREADS),release 1.2 ECO to GDS in $(ECO_FLOW))
+	$(call signoff_part,eco1-gds-layers,$(MAKE) --no-print-directory check-gds-layers GDS=$(ECO_FLOW)/final.gds,no shape above M7)
+	$(call signoff_part,eco1-signoff,signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT),verdict below)
+	$(call signoff_part,eco1-layout-report,ODB=$(ECO_FLOW)/final.odb OUT=$(ECO_FLOW)/reports/layout.txt \
+	    SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/layout_report.tcl,figures in $(ECO_FLOW)/reports/layout.txt)
+	$(call signoff_part,eco1-hold-table,ODB=$(ECO_FLOW)/final.odb SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef \
+	    OUT=$(ECO_FLOW)/reports/hold_table.txt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/hold_table.tcl,hold buffers by class in $(ECO_FLOW)/reports/hold_table.txt)
+	$(call signoff_part,eco1-handoff,$(MAKE) --no-print-directory RUN=$(ECO_RUN) THREADS=$(THREADS) handoff,views and their checks in build/handoff/$(ECO_RUN))
+	$(call signoff_part,eco1-xprop,$(MAKE) --no-print-directory eco-xprop,four-state runs of the ECO's RTL and netlist)
+	$(call signoff_part,eco1-scan-shift,$(MAKE) --no-print-directory eco-scan-shift THREADS=$(THREADS),shift through every chain of the ECO netlist)
 	@echo "---- summary"
 	@cat $(SIGNOFF_PARTS)/summary.txt
-	@grep '^SIGNOFF ' $(SIGNOFF_PARTS)/signoff.log | tail -1 || echo "signoff gave no verdict"
+	@grep '^SIGNOFF ' $(SIGNOFF_PARTS)/signoff.log | tail -1 || echo "signoff gave no verdict for kirton_rce"
+	@grep '^SIGNOFF ' $(SIGNOFF_PARTS)/eco1-signoff.log | tail -1 || echo "signoff gave no verdict for kirton_rce_eco1"
 	@! grep -q '^FAIL' $(SIGNOFF_PARTS)/summary.txt

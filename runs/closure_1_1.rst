@@ -213,5 +213,5 @@ stages from the pin, the wide gates' wires, and delay cells balanced on
 placement parasitics. The next steps, not taken, are a second balance on
 global-route or extracted parasitics, delay cells sized to the extraction,
 and a clock gate cloned for each trunk tile of a widely spread group
-(review finding C4), which needs a netlist change.
+(review finding C4), a netlist change that the RTL freeze allows.
 

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/xprop
+out=${XPROP_OUT:-$root/build/xprop}
 jobs=${XPROP_JOBS:-2}
 limit=${XPROP_TIMEOUT:-900}
 label=${XPROP_LABEL:-gate}
@@ -22,6 +22,9 @@ usage: scripts/xprop.sh rtl                four-state reset runs of the RTL
        scripts/xprop.sh gate-x NETLIST     four-state reset run of the netlist
 XPROP_LABEL names the netlist's runs (default gate), XPROP_JOBS the runs in
 flight (default 2), XPROP_TIMEOUT the seconds allowed to one run (default 900).
+XPROP_DESIGN names the design file (default design.json), XPROP_RTL_DIR the
+folder of its top (default rtl) and XPROP_OUT the output folder (default
+build/xprop).
 EOF
     exit 2
 }
@@ -40,7 +43,7 @@ done
 # ============================================================================
 
 design_files() {
-    python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json"
+    python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/${XPROP_DESIGN:-design.json}"
 }
 
 # Icarus 13 cannot read the RTL as written: it rejects the packed array
@@ -139,8 +142,8 @@ macro_fill() {
 check_netlist() {
     local netlist=$1
     [ -f "$netlist" ] || fail "netlist $netlist not found"
-    grep -q 'src = "rtl/kirton_rce.sv' "$netlist" \
-        || fail "$netlist is not a netlist synthesized from rtl/"
+    grep -q "src = \"${XPROP_RTL_DIR:-rtl}/kirton_rce.sv" "$netlist" \
+        || fail "$netlist is not a netlist synthesized from ${XPROP_RTL_DIR:-rtl}/"
 }
 
 # ============================================================================

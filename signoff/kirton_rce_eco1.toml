@@ -13,7 +13,7 @@ start = "signoff"
 run   = "eco1"
 
 [files]
-synth = "build/flow/$run/1_synth.v"
+synth = "build/flow/eco1_synth/1_synth.v"
 odb   = "build/flow/$run/final.odb"
 gds   = "build/flow/$run/final.gds"
 

@@ -1,0 +1,224 @@
+# ============================================================================
+# eco_common.tcl  Lookups, placement and routing for ECOs on a routed block
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow corners.tcl]
+
+proc load_eco_start {database} {
+    read_db $database
+    read_corner_views
+    read_constraints_propagated
+    source $::platform_dir/setRC.tcl
+    foreach {layer resistance capacitance} $::env(FLOW_LAYER_RC) {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# ----------------------------------------------------------------------------
+# Lookups
+# ----------------------------------------------------------------------------
+
+# The database escapes the brackets of a name that a netlist gave it
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc plain_name {name} {
+    return [string map {\\[ [ \\] ]} $name]
+}
+
+# Registers by their RTL name, the part before the cell type that synthesis
+# appends after a dollar sign
+proc index_registers {} {
+    set ::register_of [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [plain_name [$inst getName]]
+        set cut [string first "\$" $name]
+        if {$cut > 0} {
+            dict lappend ::register_of [string range $name 0 [expr {$cut - 1}]] $inst
+        }
+    }
+}
+
+proc register {name} {
+    if {![dict exists $::register_of $name] || [llength [dict get $::register_of $name]] != 1} {
+        fail "no single register $name in the start database"
+    }
+    return [lindex [dict get $::register_of $name] 0]
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "[$inst getName]/$pin has no net"
+    }
+    return [$iterm getNet]
+}
+
+# An input port feeds one port buffer, whose output is the signal inside
+proc port_signal {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "no port $name"
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [pin_net [[lindex $loads 0] getInst] Y]
+    }
+    return [$bterm getNet]
+}
+
+proc centre {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Filler cells leave a window around each target, and the new cells are
+# legalized into the freed sites with every other cell locked. Each filler
+# that no new cell overlaps then returns under its own name and place, so
+# only the fill under the new cells is taken out, and the final stage fills
+# the sites that stay free.
+set ::fill_removed {}
+
+proc place_new_cells {new_insts target margin_um} {
+    set block [ord::get_db_block]
+    set new_names [dict create]
+    foreach inst $new_insts {
+        dict set new_names [$inst getName] 1
+    }
+    set margin [um $margin_um]
+    set windows [lmap inst $new_insts {
+        lassign [dict get $target [$inst getName]] x y
+        list [expr {round($x - $margin)}] [expr {round($y - $margin)}] [expr {round($x + $margin)}] [expr {round($y + $margin)}]
+    }]
+
+    set outer [list [tcl::mathfunc::min {*}[lmap window $windows {lindex $window 0}]] \
+                    [tcl::mathfunc::min {*}[lmap window $windows {lindex $window 1}]] \
+                    [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 2}]] \
+                    [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 3}]]]
+    set lifted {}
+    foreach inst [$block getInsts] {
+        if {![string match FILLER_* [$inst getName]]} {
+            continue
+        }
+        set box [box_of $inst]
+        if {![overlaps $box $outer]} {
+            continue
+        }
+        foreach window $windows {
+            if {[overlaps $box $window]} {
+                lappend lifted [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] \
+                                    [$inst getOrient] [$inst getPlacementStatus] $box]
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $new_insts {
+        lassign [dict get $target [$inst getName]] x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set new_boxes [lmap inst $new_insts {box_of $inst}]
+    set removed 0
+    foreach filler $lifted {
+        lassign $filler name master x y orient status box
+        set covered 0
+        foreach new_box $new_boxes {
+            if {[overlaps $box $new_box]} {
+                set covered 1
+                break
+            }
+        }
+        if {$covered} {
+            incr removed
+            lappend ::fill_removed $name
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+    }
+    global_connect
+
+    set moved 0.0
+    foreach inst $new_insts {
+        lassign [dict get $target [$inst getName]] x y
+        lassign [inst_centre $inst] placed_x placed_y
+        set moved [expr {$moved + abs($placed_x - $x) + abs($placed_y - $y)}]
+    }
+    set ::mean_move [expr {[microns $moved] / max(1, [llength $new_insts])}]
+    return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The touched nets lose their wires, and the global router, which has
+# followed every change since global_route -start_incremental, routes them
+# with the detailed router after it.
+proc route_touched {touched report} {
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+
+    set drc_report $::report_dir/[file rootname [file tail [info script]]]_drc.rpt
+    file delete $drc_report
+    set start [clock seconds]
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITER) \
+                    -drc_report_iter_step 10 -verbose 1} message]} {
+        fail "detailed route of the ECO stopped: $message"
+    }
+    if {![file exists $drc_report]} {
+        fail "the router wrote no violation report"
+    }
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+    puts $report [format "%-44s %12d" "nets routed again" [dict size $touched]]
+    puts $report [format "%-44s %12d" "router violations" $markers]
+    puts $report [format "%-44s %12d" "detailed route time (s)" [expr {[clock seconds] - $start}]]
+    if {$markers} {
+        fail "the ECO route left $markers violations, see $drc_report"
+    }
+}
+
+proc start_incremental_route {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                       -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+}
