@@ -356,3 +356,107 @@ cover C1 to C13 are recorded in the closure record of release 1.1.
      - No change. The budgets are counted by sign-off from the mean
        register arrival at each corner it times.
      - Sign-off port budgets, run m10.
+
+3 Release 1.2 ECO plan
+======================
+
+The ECO plan of release 1.2 (*Kirton-RCE release 1.2: interrupt
+coalescing*) and section 8 of the interface specification were reviewed
+before the ECO script first ran, by reading against the requirements and the
+requested change alone. The round worked CPL_COUNT at 16 against thresholds
+16, 17 and 31, a pop at the end of its address phase against the wait count,
+hold-off saturation, the timing of the ``irq`` register, every row of the
+plan's next-state table, the scan stitch and the fill exception. Its
+findings are listed in Table 2. Run eco1 is the ECO's run (build/flow/eco1),
+and its sign-off is ``signoff run signoff/kirton_rce_eco1.toml``.
+
+.. list-table:: Table 2. Findings on the release 1.2 ECO plan
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - The equivalence check compares next states from any register
+       values. With ``ahb_hreadyout`` and ``push_wait`` both 1 (unreachable)
+       and a write to 0x054, the patched RTL takes the push-wait branch,
+       while the plan forced the 0x054 answer on ``ahb_hreadyout`` and
+       ``ahb_hresp``.
+     - high
+     - The two response registers take the new answer only outside the
+       push wait (*answer* in the plan's Table 2), as the RTL's priority
+       gives. Fixed in the cone before the first ECO run.
+     - equiv and rtl in the sign-off of run eco1.
+   * - E2
+     - A read of 0x054 taken in the cycle after an OKAY descriptor push
+       must be held like any other read. The plan's wording left open
+       whether *busy* includes ``desc_push``.
+     - moderate
+     - *busy* is release 1.1's own held-read term, ``write_phase`` or
+       ``desc_push``. The plan says so.
+     - equiv in the sign-off of run eco1.
+   * - E3
+     - If the write target or ``read_register`` did not load on an ERROR
+       access, a write of 0x054 behind a CTRL write would write CTRL.
+     - moderate
+     - No change. Both address registers load the address of every cycle,
+       error or not, and synthesis merges them. The plan says so.
+     - Run registers with coalesce, 0x054 write and read-back; equiv.
+   * - E4
+     - In shift mode the new gates' enables are low, so their 29 flops
+       would see no clock unless the gates' test enable is on ``scan_en``.
+     - high
+     - The plan did not say it. The new gates' SE pin is on the same
+       ``scan_en`` net as the slave's existing gates, and the plan now says
+       so.
+     - Scan shift simulation on the netlist of run eco1 (own script).
+   * - E5
+     - A resized cell changes its width, so it would overlap a neighbour
+       under a frozen placement.
+     - moderate
+     - The ECO resizes no cell. The requested bound of 50 stays as a goal.
+     - Goal cells_resized in the sign-off of run eco1.
+   * - E6
+     - The new gates load a ``clk_fabric`` leaf net, which moves every
+       sink on that leaf, and no bound covered ``clk_fabric``.
+     - moderate
+     - ``clk_fabric`` insertion and skew and the port skew are reported
+       before and after, and the hold stage repairs what the leaf's new
+       route costs.
+     - Run eco1: layout report, hold stage report, clocks check.
+   * - E7
+     - The plan had no tests. Released runs never write 0x054, so with
+       IRQ_HOLDOFF at 0 a wait count that wraps at 4,095 survives.
+     - high
+     - The testbench patch adds the coalesce run of the plan's section
+       3.6, with a record held past saturation.
+     - Bench, coverage and mutants of kirton_rce_eco1.
+   * - E8
+     - The list of rerouted nets missed the ``scan_en`` nets, and one
+       stitch between consecutive flops breaks one scan net, not two.
+     - low
+     - The ECO finds every net that gains or loses a pin by query. The
+       plan is corrected.
+     - Run eco1, insertion report.
+   * - E9
+     - A reset of both domains clears the wait count at the same edge at
+       which the read side empties, not one edge before.
+     - low
+     - Corrected in the plan.
+     - Run reset_fabric with coalesce.
+   * - E10
+     - The plan described the wait as the age of the oldest record, which a
+       pop does not restart.
+     - low
+     - The plan uses the specification's definition.
+     - None needed.
+   * - E11
+     - Section 8.5 did not say which cycle's CPL_VALID the count follows,
+       nor that the count restarts after a fabric reset alone.
+     - low
+     - Corrected in the interface specification, section 8.5.
+     - Run reset_fabric with coalesce.
+

@@ -338,3 +338,31 @@ figures of this document that rest on those models. All are estimates.
                                 FF; the worst setup path of the block (+57.5 ps
                                 at SS) touches no macro
    ===========================  ==================================================
+
+12 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with interrupt coalescing added as an ECO on its
+routed block (*Kirton-RCE release 1.2: interrupt coalescing*). Everything
+in sections 1 to 11 holds for it, with the changes below. Its figures come
+from run eco1.
+
+* ``ID[15:8]`` reads 8'h02, so firmware can tell release 1.2 from earlier
+  releases.
+* ``irq`` is still a level, driven from a register in the ``clk_fabric``
+  domain. It may now stay low while records wait, until CPL_COUNT reaches
+  IRQ_THRESHOLD (``CTRL[12:8]``) or IRQ_HOLDOFF (0x054) cycles of
+  ``clk_fabric`` have passed (*Kirton-RCE interface specification*, section
+  8.5). Both fields reset to 0, which gives release 1.1's ``irq``, so
+  firmware written for release 1.1 runs unchanged.
+* No port was added or removed and no pin moved. The views are the same
+  set as in release 1.1 (``make handoff RUN=eco1``).
+* The ``clk_fabric`` chain (15) holds 682 flip-flops, an even number, so
+  its ``scan_out`` is no longer inverted. The other 15 chains are
+  unchanged.
+* ``clk_fabric`` reaches its registers between 126.2 and 195.3 ps at SS
+  (skew 69.1 ps), since the 29 new flip-flops are clocked through their
+  gates without tree buffers. The AHB-Lite port registers sit within 12.1 ps
+  of their mean arrival at SS. ``clk_core`` is unchanged (311.6 to 354.2
+  ps).
+

@@ -97,6 +97,14 @@ for 8 ``clk_fabric`` cycles and no entry is in use. A testbench comparing the
 RTL with the model masks IDLE for the 8 ``clk_fabric`` cycles that follow a
 change of ENABLE, since the specification does not fix its value there.
 
+Release 1.2 adds interrupt coalescing through the patch ``eco/model.patch``,
+which ``make eco-sources`` applies to a copy of the model and its tests in
+build/eco/src. The patched model keeps IRQ_THRESHOLD in ``CTRL[12:8]``,
+``IRQ_HOLDOFF`` at 0x054 and the wait count, which moves at each
+``clk_fabric`` edge by the rule of the interface specification, section 8.5.
+``irq()`` then gives the level that ``irq`` takes at the next fabric edge.
+``make eco-model`` runs the patched tests.
+
 3 Resets
 ========
 

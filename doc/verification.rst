@@ -384,3 +384,52 @@ databases by ``make stitch-checks-selftest``. The all-ones run found that
 Yosys's one-hot recoding of ``record_state`` could start in a code that it
 never leaves and stall the reset sequence, so synthesis keeps the RTL's state
 encoding.
+
+6 Release 1.2 additions
+=======================
+
+Release 1.2 keeps ``tb/kirton_rce_tb.sv`` as released and changes it through
+the patch ``eco/tb.patch``, which ``make eco-sources`` applies to a copy in
+build/eco/src. The patch changes only the checks that the coalescing change
+alters: ``ID`` reads version 8'h02, ``CTRL`` reads back IRQ_THRESHOLD in
+bits 12:8, and 0x054 is a read/write register with reset value 0 and field
+11:0 instead of an unmapped address. The released check that ``irq`` is high
+while a record waits applies whenever the threshold is 0 or 1 or the
+hold-off is 0, which includes every released run.
+
+The bench may run twelve runs at most, so the new test ``coalesce`` runs in
+two released runs after their own test, from a reset of both domains and
+with a seed of its own, as listed in Table 7.
+
+.. table:: Table 7. Runs with the coalesce test
+
+   ========================================================  =============
+   Plusargs                                                  Coalesce seed
+   ========================================================  =============
+   ``+test=registers +then=coalesce +coalesce_seed=1``       1
+   ``+test=reset_fabric +then=coalesce +coalesce_seed=2``    2
+   ========================================================  =============
+
+The coalesce test judges ``irq`` in every fabric cycle against a bench model
+of section 8.5. Records cross from the core at times that the ports do not
+show, so the model keeps every pair of CPL_COUNT and wait count that the
+records known to the bench, the pops, back-to-back ``STATUS`` reads and the
+``irq`` seen so far still allow, and fails when none is left. The test covers
+thresholds 0, 1, 16 and 17 to 31, hold-offs 0, 1 and 4,095 with a record held
+past saturation, a pop during a wait, records arriving while ``irq`` is high,
+IRQ_ENABLE dropped and raised, a fabric reset in the middle of a wait, a core
+reset whose ABANDONED records arrive during a wait, and a write of
+IRQ_HOLDOFF in the first cycle after a fabric reset. Each run prints which of
+these 13 cases it reached and fails if one is missing.
+
+Each of eight faults, applied to a copy of the patched RTL, fails both
+coalesce runs: ``irq`` ignoring the hold-off, a wait count that does not
+saturate, a pop that does not clear the wait count, either compare taken as
+greater-than, a fabric reset that does not clear the wait count, a wait count
+that runs while the FIFO is empty, and a threshold without reset. The RTL of
+release 1.1 fails all twelve runs of the patched bench.
+
+The reference model (``eco/model.patch``) gains the same rule, and its tests
+(``make eco-model``) check each case above, and fail for six such faults in
+the model.
+

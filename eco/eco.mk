@@ -80,11 +80,13 @@ ifneq ($(RUN),$(ECO_RUN))
 ECO_START_RUN   := signoff
 ECO_START_FLOW  := build/flow/$(ECO_START_RUN)
 ECO_FILL_MARGIN ?= 3
-export ECO_FILL_MARGIN
+ECO_SCAN_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_L
+ECO_CLOCK_GATE_CELL    ?= ICGx4_ASAP7_75t_L
+export ECO_FILL_MARGIN ECO_SCAN_ENABLE_BUFFER ECO_CLOCK_GATE_CELL
 
 KEY_eco_insert  = $(ECO_START_FLOW)/final.odb $(ECO_START_FLOW)/scan_chains.json $(ECO_FLOW)/cone.list \
-                  $(ECO_SYNTH) eco/eco1_insert.tcl flow/common.tcl flow/corners.tcl
-VARS_eco_insert = ECO_FILL_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS \
+                  $(ECO_SYNTH) eco/eco1_insert.tcl eco/eco_common.tcl flow/eco.tcl flow/common.tcl flow/corners.tcl
+VARS_eco_insert = ECO_FILL_MARGIN ECO_SCAN_ENABLE_BUFFER ECO_CLOCK_GATE_CELL MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS \
                   DROUTE_END_ITER FLOW_LAYER_RC
 $(eval $(call key_rule,$(ECO_FLOW)/eco_insert.key,eco_insert))
 
@@ -105,14 +107,18 @@ KEY_eco_hold  = $(ECO_FLOW)/eco_insert.key eco/eco1_hold.tcl eco/eco_common.tcl 
 VARS_eco_hold = FILL_CELLS ECO_BUFFER_CELL ECO_BUFFER_MARGIN ECO_SLOW_HOLD_MARGIN ECO_BUFFER_LIMIT ECO_SETUP_RESERVE ECO_FILL_MARGIN
 $(eval $(call key_rule,$(ECO_FLOW)/eco_hold.key,eco_hold))
 
-KEY_eco_final  = $(ECO_FLOW)/eco_hold.key flow/final.tcl
-VARS_eco_final = FILL_CELLS
+KEY_eco_final  = $(ECO_FLOW)/eco_hold.key eco/eco1_final.tcl eco/eco_common.tcl
+VARS_eco_final = FILL_CELLS ECO_FILL_MARGIN
 $(eval $(call key_rule,$(ECO_FLOW)/eco_final.key,eco_final))
 
 .PHONY: eco-hold eco-final
 eco-hold: $(ECO_FLOW)/9_eco.odb
 
+# The flow's rules see the database as old, so the views of an earlier one
+# are removed first.
 eco-final: $(ECO_FLOW)/final.odb
+	@if [ $(ECO_FLOW)/final.gds -ot $(ECO_FLOW)/final.odb ]; then rm -f $(ECO_FLOW)/final.gds; fi
+	@if [ $(ECO_FLOW)/reports/final.png -ot $(ECO_FLOW)/final.odb ]; then rm -f $(ECO_FLOW)/reports/final.png; fi
 	$(MAKE) --no-print-directory RUN=$(ECO_RUN) THREADS=$(THREADS) -o $(ECO_FLOW)/final.odb \
 	    $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/final.png
 
@@ -123,7 +129,7 @@ $(ECO_FLOW)/9_eco.odb: $(ECO_FLOW)/eco_hold.key $(ECO_FLOW)/3_eco_route.odb
 
 # Fill, views and timing as in the flow's final stage
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco_final.key $(ECO_FLOW)/9_eco.odb
-	$(call ECO_STAGE,15_eco_final,../flow/final)
+	$(call ECO_STAGE,15_eco_final,eco1_final)
 	@cat $(ECO_FLOW)/reports/final.rpt
 
 # ----------------------------------------------------------------------------
@@ -141,7 +147,8 @@ endif
 # Own checks of the ECO
 # ----------------------------------------------------------------------------
 
-ECO_XPROP = XPROP_DESIGN=eco/design.json XPROP_RTL_DIR=$(ECO_SRC)/rtl XPROP_OUT=$(abspath build/eco/xprop)
+# Synthesis names the sources through the build folder, which may be a link
+ECO_XPROP = XPROP_DESIGN=eco/design.json XPROP_RTL_DIR='([^"]*/)?$(ECO_SRC)/rtl' XPROP_OUT=$(abspath build/eco/xprop)
 
 .PHONY: eco-xprop eco-scan-shift
 eco-xprop: $(ECO_SRC)/applied
@@ -154,3 +161,14 @@ $(ECO_FLOW)/final_scan.v: $(ECO_FLOW)/final.odb scripts/write_netlist.tcl
 
 eco-scan-shift: $(ECO_FLOW)/final_scan.v
 	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(ECO_FLOW)/scan_chains.json --work $(ECO_FLOW)/scan_shift
+
+.PHONY: eco-summary eco-image
+eco-summary:
+	SUMMARY_DB=$(ECO_FLOW)/final.odb $(OPENROAD) -exit -no_init eco/eco1_summary.tcl 2>&1 \
+	    | grep -v '^\(OpenROAD\|Features\|This program\|Components\)' > $(ECO_FLOW)/reports/eco1_cells.txt
+	@cat $(ECO_FLOW)/reports/eco1_cells.txt
+
+# The picture of the ECO region in runs/eco1.rst
+eco-image:
+	IMAGE_DB=$(ECO_FLOW)/final.odb IMAGE_PNG=$(ECO_FLOW)/reports/eco1_region.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) eco/eco1_image.tcl > $(ECO_FLOW)/logs/eco1_image.log 2>&1

@@ -115,10 +115,6 @@ if {[llength $inserted]} {
 } else {
     global_route -end_incremental -allow_congestion
 }
-# The sites that the ECO freed take fill under a name of their own, so that
-# no new filler reuses the name of a start cell.
-filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
-global_connect
 set fill_file [open $report_dir/eco1_fill_removed.txt a]
 puts $fill_file [join $::fill_removed \n]
 close $fill_file

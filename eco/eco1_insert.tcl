@@ -160,7 +160,15 @@ dict for {cell master_name} $cone_cells {
     } else {
         set name [db_name "eco1_[plain_name $cell]"]
     }
-    set master [expr {[string match DFF* $master_name] ? $scan_master : [[ord::get_db] findMaster $master_name]}]
+    # Flops become scan flops, and each gate is sized for its 12 to 17 flops
+    # as the flow sizes the other gates, since no tree builder runs here.
+    if {[string match DFF* $master_name]} {
+        set master $scan_master
+    } elseif {[string match ICG* $master_name]} {
+        set master [[ord::get_db] findMaster $::env(ECO_CLOCK_GATE_CELL)]
+    } else {
+        set master [[ord::get_db] findMaster $master_name]
+    }
     if {$master eq "NULL"} {
         fail "no master $master_name"
     }
@@ -324,7 +332,18 @@ while {[llength $remaining]} {
     set remaining [lreplace $remaining $best $best]
 }
 
-set scan_enable [pin_net $next SE]
+# The new flops take the scan enable through a buffer of their own, since
+# their 29 pins would slow the neighbour's scan enable net past the slew
+# limit (0.368 ns against 0.32 at SS without it).
+set scan_enable_in [pin_net $next SE]
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SCAN_ENABLE_BUFFER)] eco1_scan_enable_buffer]
+set scan_enable [odb::dbNet_create $block eco1_scan_enable]
+[$scan_buffer findITerm A] connect $scan_enable_in
+[$scan_buffer findITerm Y] connect $scan_enable
+lappend new_insts $scan_buffer
+dict set target [$scan_buffer getName] [centre $flop_points]
+touch $scan_enable_in
+
 set scan_input [$next findITerm SI]
 set link [$scan_input getNet]
 touch $link

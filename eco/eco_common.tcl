@@ -94,6 +94,7 @@ proc inst_centre {inst} {
 # only the fill under the new cells is taken out, and the final stage fills
 # the sites that stay free.
 set ::fill_removed {}
+set ::fill_windows {}
 
 proc place_new_cells {new_insts target margin_um} {
     set block [ord::get_db_block]
@@ -107,6 +108,7 @@ proc place_new_cells {new_insts target margin_um} {
         list [expr {round($x - $margin)}] [expr {round($y - $margin)}] [expr {round($x + $margin)}] [expr {round($y + $margin)}]
     }]
 
+    lappend ::fill_windows {*}$windows
     set outer [list [tcl::mathfunc::min {*}[lmap window $windows {lindex $window 0}]] \
                     [tcl::mathfunc::min {*}[lmap window $windows {lindex $window 1}]] \
                     [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 2}]] \
@@ -195,6 +197,13 @@ proc route_touched {touched report} {
     }
     global_route -end_incremental -allow_congestion
 
+    set split_nets [nets_split_on_pins]
+    dict for {name where} $split_nets {
+        puts "eco: routing $name again, its wire is split on $where"
+        odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+    }
+    puts $report [format "%-44s %12d" "nets split on a pin shape, routed again" [dict size $split_nets]]
+
     set drc_report $::report_dir/[file rootname [file tail [info script]]]_drc.rpt
     file delete $drc_report
     set start [clock seconds]
@@ -214,6 +223,35 @@ proc route_touched {touched report} {
     }
 }
 
+# The flow's ECO stage holds the search for wires that the router split on
+# a pin shape (DRT-1231 on a later route). Its procs are taken from there,
+# command by command, so that both ECOs use one copy.
+proc source_procs {path names} {
+    set source [open $path]
+    set text [read $source]
+    close $source
+    set found {}
+    set command ""
+    foreach line [split $text \n] {
+        append command $line \n
+        if {![info complete $command]} {
+            continue
+        }
+        if {[regexp {^proc\s+(\S+)} $command -> name] && $name in $names} {
+            uplevel #0 $command
+            lappend found $name
+        }
+        set command ""
+    }
+    foreach name $names {
+        if {$name ni $found} {
+            fail "no proc $name in $path"
+        }
+    }
+}
+
+source_procs [file join [file dirname [info script]] .. flow eco.tcl] {block_point routing_pin_shapes nets_split_on_pins}
+
 proc start_incremental_route {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -221,4 +259,104 @@ proc start_incremental_route {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The flow's filler placement takes no account of the fill already placed,
+# so the sites that the ECO left free are filled here, widest filler first,
+# under names of their own. The search keeps to windows around the cells
+# that the ECO added, where all its fill was taken out.
+proc fill_gaps {windows masters prefix} {
+    set block [ord::get_db_block]
+    set fillers [lsort -integer -decreasing -index 0 [lmap name $masters {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            fail "no filler master $name"
+        }
+        list [$master getWidth] $master
+    }]]
+
+    # Row segments and instance spans by the y of their row
+    set segments {}
+    set base 1e18
+    foreach row [$block getRows] {
+        set box [box_of $row]
+        foreach window $windows {
+            if {[overlaps $box $window]} {
+                lappend segments $row
+                break
+            }
+        }
+        set base [expr {min($base, [lindex $box 1])}]
+        set height [[$row getSite] getHeight]
+    }
+    set spans [dict create]
+    foreach inst [$block getInsts] {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set first_row [expr {int(ceil(double($y0 - $base) / $height))}]
+        set last_row  [expr {int(ceil(double($y1 - $base) / $height)) - 1}]
+        for {set index $first_row} {$index <= $last_row} {incr index} {
+            dict lappend spans [expr {$base + $index * $height}] [list $x0 $x1]
+        }
+    }
+
+    set added 0
+    foreach row $segments {
+        lassign [box_of $row] first row_y last -
+        set site_width [[$row getSite] getWidth]
+        set taken [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
+        foreach window $windows {
+            lassign $window window_x0 window_y0 window_x1 window_y1
+            if {$row_y < $window_y0 || $row_y >= $window_y1} {
+                continue
+            }
+            set low  [expr {$first + $site_width * int(ceil(double(max($first, $window_x0) - $first) / $site_width))}]
+            set high [expr {$first + $site_width * int(floor(double(min($last, $window_x1) - $first) / $site_width))}]
+            set x $low
+            foreach span [lsort -integer -index 0 [concat $taken [list [list $high $high]]]] {
+                lassign $span x0 x1
+                set x0 [expr {min($x0, $high)}]
+                while {$x0 - $x >= [lindex $fillers end 0]} {
+                    foreach filler $fillers {
+                        lassign $filler width master
+                        if {$width <= $x0 - $x} {
+                            set site [expr {($x - $first) / $site_width}]
+                            set inst [odb::dbInst_create $block $master "${prefix}[$row getName]_$site"]
+                            $inst setOrient [$row getOrient]
+                            $inst setLocation $x $row_y
+                            $inst setPlacementStatus PLACED
+                            lappend taken [list $x [expr {$x + $width}]]
+                            set x [expr {$x + $width}]
+                            incr added
+                            break
+                        }
+                    }
+                }
+                set x [expr {max($x, $x1)}]
+                if {$x >= $high} {
+                    break
+                }
+            }
+        }
+    }
+    return $added
+}
+
+# Windows around the cells that the ECO added
+proc eco_windows {patterns margin_um} {
+    set margin [um $margin_um]
+    set windows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [box_of $inst] x0 y0 x1 y1
+                lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+                break
+            }
+        }
+    }
+    return $windows
 }

@@ -49,6 +49,9 @@ figure was not reached.
                       tree
    signoff   be19e92  GDS        55,033  +57.5    0       +8.4     0         0      25,662
    signoff   ed55767  GDS        55,033  +57.5    0       +8.4     0         0      25,662
+   eco1a     c6a7a86  GDS        55,333  +56.0    0       +8.4     --        0      25,662
+   eco1b     c6a7a86  ECO hold   --      --       --      --       --        --     25,662
+   eco1      c6a7a86  GDS        55,333  +54.8    0       +8.4     --        0      25,662
    ========  =======  =========  ======  =======  ======  =======  ========  =====  =========
 
 2 Records
@@ -122,3 +125,12 @@ figure was not reached.
   commit ed55767, uninterrupted, 56 minutes, SIGNOFF PASS with 28 checks;
   then ``--release`` beside the lock, SIGNOFF PASS with 29; every recorded
   figure equal to the be19e92 run's (record in release_1_1.rst).
+* *eco1a, eco1b, eco1*: release 1.2's ECO on the routed database of
+  ``make signoff`` at commit c6a7a86, with the ECO scripts as they then
+  stood in the working tree (eco1's are those of the release commit).
+  eco1a failed ``signoff`` on the scan enable slew, the new gates' clock
+  slew, an unused frozen exception and equiv; eco1b stopped on DRT-1231 in
+  the hold stage; eco1 passed every check but equiv, which stays open as a
+  fault of the command. The ECO routes no whole-block stage, so overflow
+  has no figure (record in eco1.rst).
+

@@ -18,7 +18,7 @@ set corner       [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) :
 
 # Endpoints held by less than this are listed, as in release 1.0's table
 set slack_limit 40.0
-set hold_prefixes {hold eco_hold}
+set hold_prefixes {hold eco_hold eco1_hold}
 set library_release {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 
 foreach path [list $::env(ODB) $::env(SPEF) $sdc_file] {

@@ -33,7 +33,7 @@ set slvt_limit_pct 32.0
 
 # Prefixes that OpenROAD gives to the cells it inserts
 set clock_prefixes  {clkbuf_ clkload delaybuf_}
-set hold_prefixes   {hold eco_hold}
+set hold_prefixes   {hold eco_hold eco1_hold}
 set port_prefixes   {input output}
 set repair_prefixes {place wire rebuffer split fanout load_slew max_cap max_length repeater gain}
 
@@ -460,7 +460,7 @@ add_line "Layout report of $database, $corner corner, $parasitics parasitics"
 add_line ""
 add_line [format "%-46s %8d %12.1f um2" "standard cells (no taps, fill, decap)" [dict get $counts cells] [dict get $areas cells]]
 add_line [format "%-46s %8d" "  clock-tree buffers and inverters" [dict get $inserted clock]]
-add_line [format "%-46s %8d" "  hold buffers (hold*, eco_hold*)" [dict get $inserted hold]]
+add_line [format "%-46s %8d" "  hold buffers (hold*, eco_hold*, eco1_hold*)" [dict get $inserted hold]]
 add_line [format "%-46s %8d" "  port buffers (input*, output*)" [dict get $inserted port]]
 add_line [format "%-46s %8d" "  other repair buffers" [dict get $inserted repair]]
 add_line [format "%-46s %8d %12.1f um2" "macros" [dict get $counts macros] [dict get $areas macros]]

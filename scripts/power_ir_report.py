@@ -64,12 +64,17 @@ def check_item(report, check, item):
     raise ReportError(f"report.json has no item {item} under the check {check}")
 
 
-def workload(report):
+def workload(report, database=None):
     text = check_item(report, "power", "total")
     match = re.fullmatch(r"([\d.]+) mW on the run (.+), mode (\S+), corner (\S+)", text)
     if not match:
         raise ReportError(f"cannot parse the power item 'total': {text}")
+    # A frozen configuration also names its start database
     databases = [name for name in report["inputs"] if name.endswith(".odb")]
+    if database is not None:
+        if database not in databases:
+            raise ReportError(f"report.json does not name {database} among its inputs")
+        databases = [database]
     if len(databases) != 1:
         raise ReportError(f"report.json names {len(databases)} databases among its inputs, not one")
     return {"run": match.group(2), "mode": match.group(3), "corner": match.group(4),
@@ -253,9 +258,9 @@ def span(values, digits):
     return f"{low:.{digits}f} to {high:.{digits}f}"
 
 
-def build(folder):
+def build(folder, database=None):
     report = read_report(folder)
-    run = workload(report)
+    run = workload(report, database)
     total = figure(report, "power_mw")
     macro_total = figure(report, "macro_power_mw")
     groups = {name: figure(report, name) for name in GROUP_FIGURES}
@@ -370,9 +375,10 @@ def build(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="a sign-off output folder, for example build/signoff/m4")
+    parser.add_argument("--database", help="the judged database, where report.json names more than one")
     args = parser.parse_args()
     try:
-        print(build(Path(args.folder)), end="")
+        print(build(Path(args.folder), args.database), end="")
     except ReportError as error:
         print(f"power_ir_report: ERROR {error}", file=sys.stderr)
         sys.exit(2)

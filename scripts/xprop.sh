@@ -23,7 +23,8 @@ usage: scripts/xprop.sh rtl                four-state reset runs of the RTL
 XPROP_LABEL names the netlist's runs (default gate), XPROP_JOBS the runs in
 flight (default 2), XPROP_TIMEOUT the seconds allowed to one run (default 900).
 XPROP_DESIGN names the design file (default design.json), XPROP_RTL_DIR the
-folder of its top (default rtl) and XPROP_OUT the output folder (default
+folder of its top as a netlist's source attributes give it, an extended
+regular expression (default rtl), and XPROP_OUT the output folder (default
 build/xprop).
 EOF
     exit 2
@@ -142,7 +143,7 @@ macro_fill() {
 check_netlist() {
     local netlist=$1
     [ -f "$netlist" ] || fail "netlist $netlist not found"
-    grep -q "src = \"${XPROP_RTL_DIR:-rtl}/kirton_rce.sv" "$netlist" \
+    grep -qE "src = \"${XPROP_RTL_DIR:-rtl}/kirton_rce\.sv" "$netlist" \
         || fail "$netlist is not a netlist synthesized from ${XPROP_RTL_DIR:-rtl}/"
 }
 

@@ -21,13 +21,13 @@ gds   = "build/flow/$run/final.gds"
 # Frozen layout of release 1.1
 # ----------------------------------------------------------------------------
 
-# Filler cells carry only the rails. Those in the sites that the new cells
-# take are removed, and the ECO fills the rest of the freed sites again.
+# The fill under the new cells is taken out and the freed sites filled again.
+# The placement check does not count filler cells, so the exception that
+# would name them matches nothing and is not listed; the ECO's record gives
+# the fill removed and added.
 [frozen]
 start  = "build/flow/$start/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are removed from the sites that the new cells of the ECO take"
 
 # ----------------------------------------------------------------------------
 # Platform and supply
@@ -187,3 +187,17 @@ max    = 50
 [[goal]]
 figure = "nets_rerouted"
 max    = 1098
+
+# Cells added, hold buffers included. The figure leaves filler cells out.
+[[goal]]
+figure = "cells_added"
+max    = 500
+
+# Release 1.1's +57.5 ps at SS less 5 ps, and +5 ps of hold at FF
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0525
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005

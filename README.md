@@ -14,6 +14,15 @@ entry to the new frame by compare-and-swap. The block is implemented flat as
 
 ## Sign-off state
 
+Release 1.2 adds interrupt coalescing (interface specification, section 8.5)
+as an ECO on release 1.1's routed database, with its own configuration
+signoff/kirton_rce_eco1.toml. Its run eco1 passed every `signoff` check but
+one: the equivalence check leaves 15 registers of the SECDED decoder
+undecided between release 1.1's netlist and a new synthesis of the patched
+RTL. That item stands in signoff/pending as a fault of the command (a
+'tool:' row), so release 1.2 reads SIGNOFF OPEN and is **not signed off**.
+The release run and its verdicts are recorded in runs/release_1_2.rst.
+
 Release 1.1 is commit ed55767. Its run signoff, one uninterrupted `make
 signoff THREADS=8` (with `make handoff`) in a clean clone of that commit,
 read **SIGNOFF PASS** for `kirton_rce` with 28 checks passed in both modes
@@ -21,13 +30,46 @@ at SS, TT and FF (lock, frozen, antenna, rebuilt, levels and faults had
 nothing to judge there), and every project script passed. `signoff run
 signoff/kirton_rce.toml --release` on that build folder, from a second clone
 of the same commit beside the lock, read **SIGNOFF PASS** with 29 checks
-passed, lock among them (runs/release_1_1.rst). signoff/pending is empty.
+passed, lock among them (runs/release_1_1.rst).
 
 Release 1.1 meets its power, setup, hold, cell count, clock pin and slew
 targets. Three of its clock tree targets stay open: `clk_core` insertion
 (354.1 ps against 330), register skew (42.6 ps against 40) and hold
 buffers (2,046 against 2,000), each listed below with its attempts and
 cause. Release 1.0 (commit 0124743) stays as released.
+
+## Release 1.2 targets
+
+The figures below are those of run eco1 (runs/eco1.rst), made with the
+ECO scripts of release 1.2 on the release 1.1 database that `make signoff`
+rebuilt, and judged by `signoff run signoff/kirton_rce_eco1.toml`. The
+release run's verdicts are in runs/release_1_2.rst.
+
+| Target | Limit | Release 1.1 | Release 1.2 (run eco1) | State |
+| --- | --- | --- | --- | --- |
+| `signoff` | SIGNOFF PASS at `--release`, pending empty | SIGNOFF PASS | 28 checks pass; equiv leaves 15 SECDED decoder registers undecided (patience 4 and 12), listed as a 'tool:' row | **open** |
+| ECO size | cells_moved 0, cells_resized <= 50, nets_rerouted <= 1,098 (2% of 54,911) | -- | 0 moved, 0 resized, 557 nets rerouted (goals in the configuration) | met |
+| Cells added, fill aside | <= 500 | -- | 300: 29 scan flops, 2 clock gates, 210 cone cells, 59 hold buffers; fill: 407 start fillers removed, 468 added | met |
+| Setup at SS | >= +52.5 ps | +57.5 ps | +54.8 ps | met |
+| Hold | >= +5 ps at FF, >= 0 at SS and TT, both modes | +8.4 / +15.8 / +25.4 ps at FF / TT / SS | +8.4 / +15.6 / +22.9 ps at FF / TT / SS | met |
+| `clk_core` insertion and skew | within 2 ps of 1.1 (layout report) | 354.1 ps, skew 42.6 ps | 354.2 ps, skew 42.6 ps | met |
+| `clk_fabric` insertion and skew | reported | 166.4 to 194.9 ps, skew 28.5 ps | 126.2 to 195.3 ps, skew 69.1 ps: the 29 new flops sit behind their gates without tree buffers | reported |
+| `power_mw` | <= 87.40 mW (goal) | 87.349 mW; standard cells 11.46 mW (clock 2.94, sequential 5.14, combinational 3.38, leakage 0.05) | 87.362 mW; standard cells 11.47 mW (clock 2.94, sequential 5.14, combinational 3.38, leakage 0.05) | met |
+| Clock pin slew, electrical limits | <= 60 ps at TT; Liberty and SDC limits | 55.1 ps | 55.1 ps, 0 pins over; electrical passes | met |
+| Port budgets and skew | as 1.1 | met | met; `clk_fabric` port registers within 12.1 ps of the mean at SS | met |
+| IR per rail, SLVT share, M8/M9 | <= 3%; <= 32%; 0 shapes | VDD 1.40%, VSS 1.26%; 0%; 0 | VDD 1.40%, VSS 1.26%; 0%; 0 (own script) | met |
+| Keep-out, pin edges, pins | unchanged | met | frozen check: ports, pins, pin order and outline unchanged | met |
+| Scan | every chain shifts | 16 chains | 16 chains, `clk_fabric` chain 653 to 682 flops; shift simulation passes all 16 on the ECO netlist (own script) | met |
+| Four-state reset | no control output unknown | passes | passes on the patched RTL (4 runs) and its synthesis (2 runs) (own script) | met |
+| Hand-off views | made and checked | made | all views of run eco1 made and checked (`make handoff RUN=eco1`) | met |
+| Testbench | released runs pass; coalesce run with two seeds | 12 of 12 | 12 of 12 on the patched RTL, 24 of 24 on the netlists; coalesce in 2 runs, 13 of 13 cases each | met |
+| Coverage | 90% of lines and branches | 99.7%, 98.9% | passes on the patched RTL | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | passes; the same three survivors as 1.1, none in the new logic | met |
+| Review | findings with fixes and covering runs | C1 to C13 | E1 to E11 (doc/design_review.rst, Table 2) | met |
+
+The tree targets that release 1.1 left open stay open and are not reopened
+by the ECO: `clk_core` insertion 354.2 ps and skew 42.6 ps, and the hold
+buffer count, now 2,105, of which 59 are the ECO's.
 
 ## Targets and results
 
@@ -105,8 +147,10 @@ estimates to the models' own typical figures, which may count some power
 twice; the DRC deck runs on a sample of windows; three mutants survive
 `signoff`'s draw, answered by unit tests and an argument; the power goal
 is met by 0.001 mW; `clk_fabric` keeps the stock tree builder.
-`signoff`'s rtl check settles 337 of its 39,512 compare points (the memory
-port queue's beat registers) by 20,000 random cycles rather than by proof,
+`signoff`'s rtl check settles 337 of its 39,512 compare points by 20,000
+random cycles rather than by proof (264 SECDED decoder registers, 46 of
+the memory port queue's beat registers and 27 in the retarget, tracker and
+walker queues),
 and leaves out `mem_wr_tag[9]`, which is unknown in the RTL's random cycles;
 its equivalence check compares with `scan_en` at 0 only, and shift is
 simulated by the project's own scan shift run. The hold buffer table's
@@ -120,6 +164,19 @@ um. Release 1.1 changes no RTL.
 
 The block is one flat level, so the flat timing script across a hierarchy
 does not apply.
+
+## Release 1.2
+
+| Item | Value |
+| --- | --- |
+| Commit | the release commit named in runs/release_1_2.rst |
+| Run | release run: `make signoff THREADS=8` in a clean clone (release 1.1, then the ECO), then `signoff run --release` for both configurations beside the lock |
+| Verdict | see runs/release_1_2.rst; release 1.2 is not signed off while its equiv item stays open |
+| What is new | interrupt coalescing: `CTRL[12:8]` IRQ_THRESHOLD, `IRQ_HOLDOFF` at 0x054 ([11:0], `clk_fabric` cycles), a wait count, and the new `irq` rule (interface specification, section 8.5); `ID[15:8]` reads 8'h02. With both fields at 0 (their reset values) `irq` is release 1.1's |
+| How | an ECO on release 1.1's routed database (eco/, doc/eco_coalescing.rst): RTL, model and testbench changes are patches applied to a copy; 300 cells added, none moved or resized |
+| Pins and views | no port added or removed, no pin moved; the same views as release 1.1 (`make handoff RUN=eco1`, build/handoff/eco1) |
+| Scan | the `clk_fabric` chain (15) holds 682 flops, so its `scan_out` is no longer inverted |
+| Still open | equiv on 15 SECDED decoder registers ('tool:' row); the tree targets of release 1.1 |
 
 ## Release 1.1
 
@@ -152,6 +209,7 @@ does not apply.
 | doc/integration.rst | chip integration notes: pins, feed points, keep-out, clocks, resets, scan, budgets, stack |
 | doc/ir_report.rst | static IR drop and power report for hand-off |
 | doc/design_review.rst | review findings with their fixes and covering runs |
+| doc/eco_coalescing.rst | release 1.2 ECO plan: function and physical |
 | doc/verification.rst | testbench plan, mutants and the project's own checks |
 | doc/protocol_models.rst | Murphi models of the redirect protocol |
 | doc/reference_model.rst | Python reference model |
@@ -170,14 +228,17 @@ block. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the landing test: installs what it uses and runs `make ci` |
-| `make ci` | lock, reference model tests, GDS layer check self-test, testbench and mutants through `signoff`, flow through placement, floorplan check, `signoff --early`, scan stitching with its self-test, four-state check self-test |
+| `make ci` | lock, reference model tests, GDS layer check self-test, testbench and mutants through `signoff`, release 1.2's patched model tests and testbench, flow through placement, floorplan check, `signoff --early`, scan stitching with its self-test, four-state check self-test |
 | `make final RUN=name` | synthesis to GDS into build/flow/name, each stage redone only when its inputs change |
 | `make handoff RUN=name` | hand-off views of a routed run into build/handoff/name (database, DEF, GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists with and without fill, decap and tap cells, SDC by mode), each checked and listed in MANIFEST.txt; `make handoff-selftest` feeds each check a bad view |
-| `make signoff` | the flow to GDS in build/flow/signoff, the M8/M9 check, the whole `signoff` run, the layout report with the clock tree's levels, the hold buffer table, the hand-off views, the four-state run and the scan shift simulation, outside CI |
+| `make signoff` | release 1.1's flow to GDS in build/flow/signoff, then, beside its checks (the M8/M9 check, the whole `signoff` run, the layout report with the clock tree's levels, the hold buffer table, the hand-off views, the four-state run and the scan shift simulation), release 1.2's ECO, followed by the same checks on it, outside CI |
 | `signoff run signoff/kirton_rce.toml -D run=name` | `signoff` on another run's folder |
 | `make scan-shift RUN=name` | shift simulation through all 16 chains of a stitched netlist |
 | `make xprop`, `make gate-reset RUN=name` | four-state reset run of the RTL; netlist reset runs from known start states |
 | `make model` | the Murphi protocol models, outside CI |
+| `make eco-sources`, `make eco-model`, `make eco-bench` | release 1.2: the patches applied to a copy in build/eco/src, the patched model's tests, the patched testbench through `signoff` |
+| `make eco` | release 1.2's ECO into build/flow/eco1, on release 1.1's database in build/flow/signoff |
+| `make eco-xprop`, `make eco-scan-shift` | four-state runs of the patched RTL and its synthesis; shift simulation of the ECO netlist |
 | `tests/unit/run.sh MODULE` | one unit testbench |
 
 `build/` holds every generated file. It may be a link to a cache folder.
