@@ -136,8 +136,10 @@ $(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco_final.key $(ECO_FLOW)/9_eco.odb
 # The whole ECO
 # ----------------------------------------------------------------------------
 
-.PHONY: eco
-eco: $(ECO_SRC)/applied
+# Named apart from the flow's eco stage (the routed block's hold repair): a
+# target of the same name would build that stage of the default run first.
+.PHONY: eco-run
+eco-run: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory eco-synth THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco-final THREADS=$(THREADS)
 
@@ -148,7 +150,8 @@ endif
 # ----------------------------------------------------------------------------
 
 # Synthesis names the sources through the build folder, which may be a link
-ECO_XPROP = XPROP_DESIGN=eco/design.json XPROP_RTL_DIR='([^"]*/)?$(ECO_SRC)/rtl' XPROP_OUT=$(abspath build/eco/xprop)
+# with a relative path, so only the end of the path is matched
+ECO_XPROP = XPROP_DESIGN=eco/design.json XPROP_RTL_DIR='[^"]*eco/src/rtl' XPROP_OUT=$(abspath build/eco/xprop)
 
 .PHONY: eco-xprop eco-scan-shift
 eco-xprop: $(ECO_SRC)/applied

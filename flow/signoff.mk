@@ -54,4 +54,4 @@ signoff-release-1-1:
 	$(call signoff_part,scan-shift,$(SIGNOFF_MAKE) scan-shift,shift through every chain)
 
 signoff-eco1-flow:
-	$(call signoff_part,eco1-flow,$(MAKE) --no-print-directory eco THREADS=$(THREADS),release 1.2 ECO to GDS in $(ECO_FLOW))
+	$(call signoff_part,eco1-flow,$(MAKE) --no-print-directory eco-run THREADS=$(THREADS),release 1.2 ECO to GDS in $(ECO_FLOW))

@@ -52,6 +52,8 @@ figure was not reached.
    eco1a     c6a7a86  GDS        55,333  +56.0    0       +8.4     --        0      25,662
    eco1b     c6a7a86  ECO hold   --      --       --      --       --        --     25,662
    eco1      c6a7a86  GDS        55,333  +54.8    0       +8.4     --        0      25,662
+   signoff   6fd72c8  GDS        55,018  +73.3    0       +8.2     0         0      25,662
+   eco1      6fd72c8  GDS        55,321  +72.6    0       +8.2     --        0      25,662
    ========  =======  =========  ======  =======  ======  =======  ========  =====  =========
 
 2 Records
@@ -133,4 +135,10 @@ figure was not reached.
   the hold stage; eco1 passed every check but equiv, which stays open as a
   fault of the command. The ECO routes no whole-block stage, so overflow
   has no figure (record in eco1.rst).
+* *signoff and eco1 (release 1.2)*: ``make signoff THREADS=8`` in a clean
+  clone of commit 6fd72c8, uninterrupted, 2 hours 16 minutes: release 1.1
+  rebuilt (SIGNOFF PASS, 28; 29 at ``--release``) and the ECO on it
+  (SIGNOFF OPEN on equiv; SIGNOFF FAIL at ``--release``). The rebuilt
+  release 1.1 database differs from the released one from global route on,
+  within the record's 2% (record in release_1_2.rst).
 
