@@ -9,101 +9,14 @@ import tomllib
 from bisect import bisect_right
 from pathlib import Path
 
+from liberty_reader import LibertyError, read_library
+
 SHOWN = 10
 
 
 def stop(message):
     print(f"check_handoff_liberty: FAIL {message}")
     sys.exit(1)
-
-
-# ----------------------------------------------------------------------------
-# Liberty reader
-# ----------------------------------------------------------------------------
-
-TOKEN = re.compile(r'\s*(?:(/\*.*?\*/)|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+))', re.S)
-
-
-class Group:
-    def __init__(self, kind, args):
-        self.kind = kind
-        self.args = args
-        self.attributes = {}
-        self.groups = []
-
-    def all(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-def tokens(text):
-    position = 0
-    text = text.replace("\\\n", " ")
-    while position < len(text):
-        match = TOKEN.match(text, position)
-        if not match or match.end() == position:
-            if text[position:].strip():
-                stop(f"unreadable Liberty text at offset {position}: {text[position:position + 40]!r}")
-            return
-        position = match.end()
-        comment, quoted, mark, word = match.groups()
-        if comment:
-            continue
-        if quoted:
-            yield quoted[1:-1]
-        elif mark:
-            yield mark
-        elif word:
-            yield word
-
-
-def parse(text):
-    stream = list(tokens(text))
-    index = 0
-
-    def statement(parent):
-        nonlocal index
-        name = stream[index]
-        index += 1
-        if stream[index] == ":":
-            index += 1
-            value = []
-            while stream[index] != ";":
-                value.append(stream[index])
-                index += 1
-            index += 1
-            parent.attributes[name] = " ".join(value)
-            return
-        if stream[index] != "(":
-            stop(f"expected '(' after {name}, found {stream[index]!r}")
-        index += 1
-        args = []
-        while stream[index] != ")":
-            if stream[index] != ",":
-                args.append(stream[index])
-            index += 1
-        index += 1
-        if index < len(stream) and stream[index] == "{":
-            index += 1
-            group = Group(name, args)
-            while stream[index] != "}":
-                statement(group)
-            index += 1
-            parent.groups.append(group)
-        else:
-            if index < len(stream) and stream[index] == ";":
-                index += 1
-            parent.attributes.setdefault(name, args)
-
-    top = Group("file", [])
-    try:
-        while index < len(stream):
-            statement(top)
-    except IndexError:
-        stop("the Liberty file ends inside a group")
-    libraries = top.all("library")
-    if len(libraries) != 1:
-        stop(f"expected one library group, found {len(libraries)}")
-    return libraries[0]
 
 
 def numbers(values):
@@ -292,7 +205,10 @@ def main():
         if not Path(path).is_file():
             stop(f"no file {path}")
 
-    library = parse(Path(args.liberty).read_text())
+    try:
+        library = read_library(Path(args.liberty).read_text(), args.liberty)
+    except LibertyError as error:
+        stop(str(error))
     if library.attributes.get("time_unit") != "1ps":
         stop(f"time unit {library.attributes.get('time_unit')}, expected 1ps")
     cells = [cell for cell in library.all("cell") if cell.args == [args.cell]]

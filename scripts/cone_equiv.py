@@ -15,6 +15,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from liberty_reader import LibertyError, first_group
+
 MAX_THREADS = 4
 SHOWN       = 5
 CONSTANT    = {"0": "<const 0>", "1": "<const 1>", "x": "<const x>"}
@@ -33,86 +35,17 @@ class ConeError(Exception):
 # Liberty reader
 # ----------------------------------------------------------------------------
 
-LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\r?\n|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"\\]+)', re.S)
 LIBERTY_TABLE = re.compile(r'\b(?:values|index_[1-3])\s*\((?:[^()"]|"[^"]*")*\)\s*;?')
 LIBERTY_CELL  = re.compile(r'^[ \t]*cell\s*\(\s*"?([^\s")]+)"?\s*\)\s*\{', re.M)
 LIBERTY_TYPE  = re.compile(r'\btype\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)\}')
 
 
-class Group:
-    def __init__(self, kind, args):
-        self.kind = kind
-        self.args = args
-        self.attributes = {}
-        self.groups = []
-
-    def all(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-def liberty_tokens(text, where):
-    position = 0
-    for match in LIBERTY_TOKEN.finditer(text):
-        if match.start() != position:
-            raise CheckError(f"{where}: unreadable Liberty text {text[position:position + 40]!r}")
-        position = match.end()
-        quoted, mark, word = match.groups()
-        if quoted is not None:
-            yield quoted[1:-1]
-        elif mark is not None:
-            yield mark
-        elif word is not None:
-            yield word
-    if text[position:].strip():
-        raise CheckError(f"{where}: unreadable Liberty text {text[position:position + 40]!r}")
-
-
 def liberty_group(text, where):
-    """The first group statement of the text; whatever follows it is left alone"""
-    stream = list(liberty_tokens(LIBERTY_TABLE.sub(" ", text), where))
-    index = 0
-
-    def statement(parent):
-        nonlocal index
-        name = stream[index]
-        index += 1
-        # Some libraries end a simple attribute with the line, not with ';'
-        if stream[index] == ":":
-            parent.attributes[name] = stream[index + 1]
-            index += 2
-            if index < len(stream) and stream[index] == ";":
-                index += 1
-            return None
-        if stream[index] != "(":
-            raise CheckError(f"{where}: expected '(' after {name}, found {stream[index]!r}")
-        index += 1
-        args = []
-        while stream[index] != ")":
-            if stream[index] != ",":
-                args.append(stream[index])
-            index += 1
-        index += 1
-        if index < len(stream) and stream[index] == "{":
-            index += 1
-            group = Group(name, args)
-            while stream[index] != "}":
-                statement(group)
-            index += 1
-            parent.groups.append(group)
-            return group
-        if index < len(stream) and stream[index] == ";":
-            index += 1
-        parent.attributes.setdefault(name, " ".join(args))
-        return None
-
-    top = Group("text", [])
+    """The first group statement of the text, its tables left out for speed"""
     try:
-        group = statement(top)
-    except IndexError:
-        raise CheckError(f"{where}: Liberty text ends inside a group") from None
-    if group is None:
-        raise CheckError(f"{where}: no group found")
-    return group
+        return first_group(LIBERTY_TABLE.sub(" ", text), where)
+    except LibertyError as error:
+        raise CheckError(str(error)) from None
 
 
 # ----------------------------------------------------------------------------

@@ -213,6 +213,7 @@ proc cell_kind {master_name} {
 }
 
 set tree_cells {}
+set clock_of_cell {}
 set clock_rows {}
 foreach clock_name $clock_names {
     set clock [get_clocks -quiet $clock_name]
@@ -249,6 +250,7 @@ foreach clock_name $clock_names {
                 continue
             }
             dict set visited $name 1
+            dict set clock_of_cell $name $clock_name
             set kind [cell_kind [[$inst getMaster] getName]]
             if {$kind eq "repeater"} {
                 incr repeaters
@@ -362,10 +364,14 @@ proc latency_split {pin} {
     return [list $parts [lmap step $steps {lindex $step 0}] $arrival]
 }
 
+# A cell counts at its level only where the designed tree's clock reaches it:
+# clock gates of the other clocks match the gate level's names too.
 set tree_cells_by_level [dict create]
 foreach inst [$block getInsts] {
     set level [tree_level $inst]
-    if {$level ne "other"} {
+    set name [$inst getName]
+    if {$level ne "other" && [dict exists $clock_of_cell $name]
+        && [dict get $clock_of_cell $name] eq $tree_clock} {
         dict incr tree_cells_by_level $level
     }
 }
