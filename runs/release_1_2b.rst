@@ -129,7 +129,8 @@ of the ECO region runs/eco1_region.png.
   target. Which start a rebuild gives depends on the mirroring pass above.
 * Setup at SS is +54.6 ps, 2.1 ps over the bound of +52.5. Trial eco1h
   gave +71.4 ps on the other start.
-* ``clk_fabric`` insertion was compared at SS only, not at TT or FF.
+* ``clk_fabric`` insertion was compared at SS only in the release run;
+  section 5 adds TT and FF from the same databases.
 * ``signoff``'s routing check notes that it held the nets with a
   non-default rule to the LEF's spacing, not to the rule's, so the double
   spacing of the six new clock nets is the router's alone.
@@ -142,3 +143,45 @@ more with ``--record`` on this build folder, from its clone beside the lock
 SIGNOFF PASS and wrote the figures it already held, and
 ``kirton_rce_eco1`` read SIGNOFF OPEN on equiv and replaced run eco1's
 figures with this run's.
+
+5 Read again on this build
+==========================
+
+After the release, the run's build folder (both databases and both
+``signoff`` output folders) was read again, with no stage rebuilt:
+
+* ``signoff run signoff/kirton_rce_eco1.toml --only equiv`` (``signoff``
+  1.6d, patience 4, from the clone beside the lock, into a folder of its
+  own), as the 'tool:' row asks to be tried again: equiv 5 of 6 items, the
+  same 23 decoder registers undecided, 686 s.
+* The layout report (scripts/layout_report.tcl as of commit 4454777) on
+  each database with ``signoff``'s SS, TT and FF extractions, in a session a
+  corner. Its count of the designed ``clk_core`` tree's gate level had taken
+  every ICG of the block, ``clk_fabric``'s seven (nine after the ECO) too:
+  the level holds 134 cells in both databases, not the 141 and 143 of the
+  release run's reports. No latency figure changed.
+* scripts/cone_equiv.py as of commit 4454777, which reads Liberty through
+  the shared scripts/liberty_reader.py: 273 of 273 decoder registers proved
+  on this run's netlists, in 328 s on 4 threads.
+
+Table 2 gives the clock figures at each corner. The new ``clk_fabric``
+flip-flops fall inside the domain's earlier range at TT and FF, so its skew
+there is 0.2 and 1.7 ps smaller than release 1.1's; ``clk_core`` moves by
+0.1 ps at most at every corner.
+
+.. table:: Table 2. Clock figures by corner, layout report at 4454777 on the databases of this run
+
+   ===========================================  ==========================  ==========================
+   Figure                                       Release 1.1 (rebuilt)       Release 1.2 (ECO)
+   ===========================================  ==========================  ==========================
+   ``clk_core`` register insertion, SS          354.1 ps                    354.2 ps
+   ``clk_core`` register insertion, TT          271.6 ps                    271.7 ps
+   ``clk_core`` register insertion, FF          227.5 ps                    227.6 ps
+   ``clk_core`` register skew, SS / TT / FF     42.6 / 38.5 / 39.9 ps       42.5 / 38.5 / 39.9 ps
+   ``clk_fabric`` insertion, SS                 166.4 to 194.9 ps           163.9 to 195.3 ps
+   ``clk_fabric`` insertion, TT                 118.0 to 141.1 ps           118.6 to 141.5 ps
+   ``clk_fabric`` insertion, FF                 91.1 to 111.4 ps            93.2 to 111.7 ps
+   ``clk_fabric`` skew, SS / TT / FF            28.5 / 23.1 / 20.2 ps       31.4 / 22.9 / 18.5 ps
+   ``clk_fabric`` sinks                         653                         682
+   ``clk_core`` tree, gate level cells          134 (141 first reported)    134 (143 first reported)
+   ===========================================  ==========================  ==========================

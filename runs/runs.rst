@@ -164,3 +164,8 @@ figure was not reached.
   28; 29 at ``--release``) and the ECO on it (SIGNOFF OPEN on equiv;
   SIGNOFF FAIL at ``--release``), every own check passed (record in
   release_1_2b.rst).
+* *release 1.2 build read again*: on the build folder of the second
+  release run (commit 7ee18da), no stage rebuilt: ``signoff --only equiv``
+  with ``signoff`` 1.6d (the same 23 registers undecided), the layout
+  report at SS, TT and FF and the cone check, both as of commit 4454777
+  (record in release_1_2b.rst, section 5).

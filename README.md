@@ -58,7 +58,7 @@ that the same run rebuilt, whose figures equal the released ones.
 | Setup at SS | >= +52.5 ps | +57.5 ps | +54.6 ps (trial eco1h on the other rebuilt start: +71.4 ps) | met |
 | Hold | >= +5 ps at FF, >= 0 at SS and TT, both modes | +8.4 / +15.8 / +25.4 ps at FF / TT / SS | +8.2 / +15.1 / +22.7 ps at FF / TT / SS | met |
 | `clk_core` insertion and skew | within 2 ps of 1.1 (layout report) | 354.1 ps, skew 42.6 ps | 354.2 ps, skew 42.5 ps (+0.1, -0.1 ps); on the first release run's rebuilt start +2.4 (release at 6fd72c8), +2.1 (eco1e) and +2.3 ps (eco1h) | met in this run, see below |
-| `clk_fabric` insertion and skew | reported | 166.4 to 194.9 ps, skew 28.5 ps | 163.9 to 195.3 ps, skew 31.4 ps, the new flops behind two BUFx12 levels (71.7 ps without them, release run at 6fd72c8) | reported |
+| `clk_fabric` insertion and skew | reported | SS 166.4 to 194.9 ps, skew 28.5 ps; TT skew 23.1 ps; FF skew 20.2 ps | SS 163.9 to 195.3 ps, skew 31.4 ps, the new flops behind two BUFx12 levels (71.7 ps without them, release run at 6fd72c8); TT 118.6 to 141.5 ps, skew 22.9 ps; FF 93.2 to 111.7 ps, skew 18.5 ps (TT and FF: layout report at 4454777 on the same databases, runs/release_1_2b.rst, section 5) | reported |
 | `power_mw` | <= 87.40 mW (goal) | 87.349 mW; standard cells 11.46 mW (clock 2.94, sequential 5.14, combinational 3.38) | 87.365 mW; standard cells 11.47 mW (clock 2.95, sequential 5.14, combinational 3.38) | met |
 | Clock pin slew, electrical limits | <= 60 ps; Liberty and SDC limits | 55.1 ps | 55.1 ps; electrical passes | met |
 | Port budgets and skew | as 1.1 | met, port skew 16.5 ps | met, port skew 17.9 ps | met |
@@ -77,7 +77,9 @@ and runs/eco1.rst:
 
 - equiv on the SECDED decoder: 15 registers undecided in the release run
   at 6fd72c8 (patience 4 and 12, and 40 on its build), 23 in that at
-  7ee18da. The engine's conflict limit does not follow patience, and its
+  7ee18da, and again the same 23 when tried once more with `signoff` 1.6d
+  on that run's build (686 s, runs/release_1_2b.rst, section 5). The
+  engine's conflict limit does not follow patience, and its
   rtl check leaves all 264 decoder registers to random cycles in release
   1.1 too. The own check `make eco-cone-equiv` proves all 273 registers on
   both release runs' netlists and stands in, with `scan_en` held at 0 and
@@ -95,12 +97,11 @@ and runs/eco1.rst:
   input in three builds, and the build with 18,629 differed from global
   route on (within the record's 2%). Release 1.1's scripts stay as released.
 - Setup at SS is +54.6 ps, 2.1 ps above its bound.
-- `clk_fabric` insertion of the new flops is compared at SS only.
 - The ECO's final and hold scripts repeat about 30 lines of the flow's
-  final and ECO stages, and scripts/cone_equiv.py's Liberty reader repeats
-  about 15 lines of scripts/check_handoff_liberty.py (both found by the
-  duplicates tool); release 1.1's scripts and the hand-off checks stay as
-  they are.
+  final and ECO stages (found by the duplicates tool); release 1.1's
+  scripts stay as released. The Liberty reader that scripts/cone_equiv.py
+  repeated from scripts/check_handoff_liberty.py is one module since
+  commit 4454777 (scripts/liberty_reader.py).
 
 The tree targets that release 1.1 left open stay open and are not reopened
 by the ECO: `clk_core` insertion 354.2 ps and skew 42.5 ps in the release
@@ -130,7 +131,7 @@ commit ed55767.
 | Clock pins | 1.1: on the south edge under each tree's sinks' centre | `clk_core` at x 199.116, `clk_fabric` at x 122.220 | `clk_core` at x 104.508 (centre 104.6), `clk_fabric` at x 90.972 (centre 91.0), on M5; no other pin moved (floorplan check in CI) | met |
 | `clk_core` insertion at SS | 1.1: <= 330 ps | 354 to 436 ps | registers 311.6 to 354.1 ps, SRAM pins 279.9 to 300.0 ps | **open** |
 | `clk_core` skew at SS | 1.1: <= 40 ps | 82 ps | 42.6 ps among registers (`signoff`'s own clock skew figure 39.9 ps); SRAM pins 45.6 ps before the registers' mean, by design | **open** |
-| Tree report (own script) | 1.1: levels and where the latency goes | -- | latest register: pin 9.0, trunk 181.8, gate 58.5, middle 53.6, leaf 51.2 ps; cells: root 1, trunk 23, gate level 141, middle 174, leaf 631, delay 396 | met |
+| Tree report (own script) | 1.1: levels and where the latency goes | -- | latest register: pin 9.0, trunk 181.8, gate 58.5, middle 53.6, leaf 51.2 ps; cells: root 1, trunk 23, gate level 134, middle 174, leaf 631, delay 396 (the report at 4454777 on the rebuilt database of the release run at 7ee18da; run signoff at ed55767 gave 141, counting `clk_fabric`'s seven gates too) | met |
 | `clk_fabric` insertion at SS | reported | 179 to 205 ps | 166.4 to 194.9 ps, skew 28.5 ps | reported |
 | Port budgets | mem 530 ps, lk and rt 410 ps, AHB-Lite 2.0 ns | as budgeted; all port paths meet setup and hold | as budgeted; all port paths meet setup and hold | met |
 | Redirect answer | <= 3 core cycles after the lookup enters | 3 cycles | 3 cycles, checked on every lookup of the 12 testbench runs | met |
