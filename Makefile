@@ -25,7 +25,6 @@ SIGNOFF_CONFIG := signoff/kirton_rce.toml
 -include model/murphi/model.mk
 include flow/signoff.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 .PHONY: ci bench mutants early
 ci:

@@ -10,6 +10,7 @@
     "rtl/rce_secded_enc.sv",
     "rtl/rce_secded_dec.sv",
     "rtl/rce_cdc_fifo.sv",
+    "rtl/rce_irq_coalesce.sv",
     "rtl/rce_ahb_slave.sv",
     "rtl/rce_mem_port.sv",
     "rtl/rce_copy.sv",
@@ -44,9 +45,9 @@
       "+test=conflict",
       "+test=backpressure",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_fabric +then=coalesce +coalesce_seed=2",
       "+test=reset_both",
-      "+test=registers",
+      "+test=registers +then=coalesce +coalesce_seed=1",
       "+test=lookup_race +seed=5",
       "+test=reset_both +seed=2 +verilator+rand+reset+2"
     ]

@@ -17,32 +17,18 @@ define signoff_part
     printf '%-6s %-14s %s\n' $$state $(1) "$(3)" >> $(SIGNOFF_PARTS)/summary.txt
 endef
 
-# Release 1.2's ECO starts from release 1.1's routed database, so its flow
-# runs beside 1.1's checks, and its own checks follow.
-.PHONY: signoff signoff-release-1-1 signoff-eco1-flow
+.PHONY: signoff signoff-checks
 signoff:
 	@rm -rf $(SIGNOFF_PARTS)
 	@mkdir -p $(SIGNOFF_PARTS)
 	$(call signoff_part,flow,$(SIGNOFF_MAKE) final,run to GDS in $(SIGNOFF_FLOW))
-	@$(MAKE) --no-print-directory -j2 THREADS=$(THREADS) signoff-release-1-1 signoff-eco1-flow
-	$(call signoff_part,eco1-gds-layers,$(MAKE) --no-print-directory check-gds-layers GDS=$(ECO_FLOW)/final.gds,no shape above M7)
-	$(call signoff_part,eco1-signoff,signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT),verdict below)
-	$(call signoff_part,eco1-layout-report,ODB=$(ECO_FLOW)/final.odb OUT=$(ECO_FLOW)/reports/layout.txt \
-	    SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/layout_report.tcl,figures in $(ECO_FLOW)/reports/layout.txt)
-	$(call signoff_part,eco1-hold-table,ODB=$(ECO_FLOW)/final.odb SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef \
-	    OUT=$(ECO_FLOW)/reports/hold_table.txt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/hold_table.tcl,hold buffers by class in $(ECO_FLOW)/reports/hold_table.txt)
-	$(call signoff_part,eco1-handoff,$(MAKE) --no-print-directory RUN=$(ECO_RUN) THREADS=$(THREADS) handoff,views and their checks in build/handoff/$(ECO_RUN))
-	$(call signoff_part,eco1-xprop,$(MAKE) --no-print-directory eco-xprop,four-state runs of the ECO's RTL and netlist)
-	$(call signoff_part,eco1-cone-equiv,$(MAKE) --no-print-directory eco-cone-equiv,the decoder's registers proved on their cones)
-	$(call signoff_part,eco1-scan-shift,$(MAKE) --no-print-directory eco-scan-shift THREADS=$(THREADS),shift through every chain of the ECO netlist)
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-checks
 	@echo "---- summary"
 	@cat $(SIGNOFF_PARTS)/summary.txt
 	@grep '^SIGNOFF ' $(SIGNOFF_PARTS)/signoff.log | tail -1 || echo "signoff gave no verdict for kirton_rce"
-	@grep '^SIGNOFF ' $(SIGNOFF_PARTS)/eco1-signoff.log | tail -1 || echo "signoff gave no verdict for kirton_rce_eco1"
 	@! grep -q '^FAIL' $(SIGNOFF_PARTS)/summary.txt
 
-signoff-release-1-1:
+signoff-checks:
 	$(call signoff_part,gds-layers,$(SIGNOFF_MAKE) check-gds-layers GDS=$(SIGNOFF_FLOW)/final.gds,no shape above M7)
 	$(call signoff_part,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT),verdict below)
 	$(call signoff_part,layout-report,ODB=$(SIGNOFF_FLOW)/final.odb OUT=$(SIGNOFF_FLOW)/reports/layout.txt \
@@ -53,6 +39,3 @@ signoff-release-1-1:
 	$(call signoff_part,handoff,$(SIGNOFF_MAKE) handoff,views and their checks in build/handoff/$(SIGNOFF_RUN))
 	$(call signoff_part,xprop,$(SIGNOFF_MAKE) xprop,four-state run after reset)
 	$(call signoff_part,scan-shift,$(SIGNOFF_MAKE) scan-shift,shift through every chain)
-
-signoff-eco1-flow:
-	$(call signoff_part,eco1-flow,$(MAKE) --no-print-directory eco-run THREADS=$(THREADS),release 1.2 ECO to GDS in $(ECO_FLOW))

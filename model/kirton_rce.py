@@ -53,9 +53,10 @@ CACHE_WAYS      = 4
 
 CORRECTED_MAX = 1023
 SWAPS_MAX     = 65535
+WAIT_LIMIT    = 4095
 
 ID_MAGIC   = 0x5243
-ID_VERSION = 0x01
+ID_VERSION = 0x02
 
 OKAY  = 0
 ERROR = 1
@@ -513,11 +514,12 @@ class Reg(enum.IntEnum):
     CPL_MOVED_LO = 0x048
     CPL_MOVED_HI = 0x04C
     CPL_POP      = 0x050
+    IRQ_HOLDOFF  = 0x054
 
 
 # Writable field masks
 RW_MASKS = {
-    Reg.CTRL:         0x3,
+    Reg.CTRL:         0x1F03,
     Reg.ARENA_BASE:   0xF,
     Reg.DESC_SRC_LO:  0xFFFFFFFF,
     Reg.DESC_SRC_HI:  0x3,
@@ -525,6 +527,7 @@ RW_MASKS = {
     Reg.DESC_DST_HI:  0x3,
     Reg.DESC_HEAD_LO: 0xFFFFFFFF,
     Reg.DESC_HEAD_HI: 0xF,
+    Reg.IRQ_HOLDOFF:  0xFFF,
 }
 
 READ_ONLY = {
@@ -534,8 +537,10 @@ READ_ONLY = {
 
 WRITE_ONLY = {Reg.DESC_PUSH, Reg.CPL_POP}
 
-CTRL_ENABLE     = 0x1
-CTRL_IRQ_ENABLE = 0x2
+CTRL_ENABLE        = 0x1
+CTRL_IRQ_ENABLE    = 0x2
+CTRL_THRESHOLD_LSB = 8
+CTRL_THRESHOLD     = 0x1F << CTRL_THRESHOLD_LSB
 
 STATUS_IDLE       = 0x001
 STATUS_CORE_RESET = 0x002
@@ -596,6 +601,7 @@ class KirtonRce:
         self.registers = {register: 0 for register in RW_MASKS}
         self.enable_low_since = self.fabric_cycle
         self.descriptor_fifo = deque()
+        self.wait_count = 0
 
     def _reset_core_state(self) -> None:
         self.entries = [None] * self.tracker_depth
@@ -626,7 +632,16 @@ class KirtonRce:
             while self._fabric_residue >= FABRIC_PER_CORE_DEN:
                 self._fabric_residue -= FABRIC_PER_CORE_DEN
                 self.fabric_cycle += 1
+                self._fabric_edge()
             self._core_cycle()
+
+    # The wait count follows CPL_VALID of the cycle before the edge, so a
+    # record written since the last edge starts its wait at 0.
+    def _fabric_edge(self) -> None:
+        if self.fabric_reset_asserted or not self.completion_fifo:
+            self.wait_count = 0
+        else:
+            self.wait_count = min(self.wait_count + 1, WAIT_LIMIT)
 
     def enable_settled(self) -> bool:
         return (
@@ -660,10 +675,20 @@ class KirtonRce:
         value |= len(self.completion_fifo) << 4
         return value
 
+    def irq_threshold(self) -> int:
+        return (self.registers[Reg.CTRL] & CTRL_THRESHOLD) >> CTRL_THRESHOLD_LSB
+
+    def irq_holdoff(self) -> int:
+        return self.registers[Reg.IRQ_HOLDOFF]
+
     def irq(self) -> bool:
+        """Level that irq takes at the next clk_fabric edge."""
         if self.fabric_reset_asserted:
             return False
-        return bool(self.registers[Reg.CTRL] & CTRL_IRQ_ENABLE) and bool(self.completion_fifo)
+        if not self.registers[Reg.CTRL] & CTRL_IRQ_ENABLE or not self.completion_fifo:
+            return False
+        return (len(self.completion_fifo) >= self.irq_threshold()
+                or self.wait_count >= self.irq_holdoff())
 
     # ------------------------------------------------------------------------
     # AHB-Lite slave
@@ -708,6 +733,7 @@ class KirtonRce:
             if not self.completion_fifo:
                 return ERROR
             record = self.completion_fifo.popleft()
+            self.wait_count = 0
             self._log("pop", record=record)
             return OKAY
 

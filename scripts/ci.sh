@@ -34,10 +34,6 @@ step gds-selftest   make check-gds-layers-selftest
 step bench          signoff run signoff/kirton_rce.toml --only lock,design,bench --out build/signoff/ci_bench
 step mutants        signoff run signoff/kirton_rce.toml --only mutants,coverage -j 4 --out build/signoff/ci_mutants
 
-# Release 1.2: the patches on a copy, its model tests and its testbench
-step eco-model      make eco-model
-step eco-bench      make eco-bench
-
 # Flow through placement and its checks
 step place          make place THREADS="$THREADS" RUN=ci
 step floorplan      make check-floorplan RUN=ci

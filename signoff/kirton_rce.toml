@@ -155,8 +155,18 @@ reason = "ARENA_BASE is writable only after ENABLE has been low for 8 fabric cyc
 # Goals
 # ----------------------------------------------------------------------------
 
-# Release 1.1: release 1.0's 87.92 mW less the 0.57 mW that the standard-cell
-# target (11.5 mW on the workload at TT, against 12.07) removes
+# Release 2.0: release 1.1's 87.35 mW, plus 0.05 mW for interrupt
+# coalescing and 0.05 mW for the spare cells
 [[goal]]
 figure = "power_mw"
-max    = 87.35
+max    = 87.45
+
+# Release 2.0: setup at SS no worse than release 1.1's +57.5 ps less 5 ps,
+# and hold at least +5 ps at FF
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0525
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005

@@ -1,95 +1,0 @@
-{
-  "top": "kirton_rce",
-  "files": [
-    "build/eco/src/rtl/rce_sync.sv",
-    "build/eco/src/rtl/rce_reset_sync.sv",
-    "build/eco/src/rtl/rce_clock_gate.sv",
-    "build/eco/src/rtl/rce_sram_256x64.sv",
-    "build/eco/src/rtl/rce_sram_256x128.sv",
-    "build/eco/src/rtl/rce_rf_64x64.sv",
-    "build/eco/src/rtl/rce_secded_enc.sv",
-    "build/eco/src/rtl/rce_secded_dec.sv",
-    "build/eco/src/rtl/rce_cdc_fifo.sv",
-    "build/eco/src/rtl/rce_irq_coalesce.sv",
-    "build/eco/src/rtl/rce_ahb_slave.sv",
-    "build/eco/src/rtl/rce_mem_port.sv",
-    "build/eco/src/rtl/rce_copy.sv",
-    "build/eco/src/rtl/rce_bp_cache.sv",
-    "build/eco/src/rtl/rce_walker.sv",
-    "build/eco/src/rtl/rce_retarget.sv",
-    "build/eco/src/rtl/rce_tracker.sv",
-    "build/eco/src/rtl/rce_scheduler.sv",
-    "build/eco/src/rtl/kirton_rce.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    },
-    {
-      "port": "clk_fabric",
-      "period_ns": 4.0,
-      "target_ns": 4.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_fabric_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "kirton_rce_tb",
-    "files": [
-      "build/eco/src/tb/kirton_rce_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=lookup_race",
-      "+test=reorder",
-      "+test=ecc",
-      "+test=conflict",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_fabric +then=coalesce +coalesce_seed=2",
-      "+test=reset_both",
-      "+test=registers +then=coalesce +coalesce_seed=1",
-      "+test=lookup_race +seed=5",
-      "+test=reset_both +seed=2 +verilator+rand+reset+2"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/src/model/kirton_rce.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram_256x128",
-    "fakeregfile_64x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/kirton_rce_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "frame_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

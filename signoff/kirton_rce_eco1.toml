@@ -1,203 +1,0 @@
-# ============================================================================
-# kirton_rce_eco1.toml  Sign-off configuration of release 1.2 (coalescing ECO)
-# ============================================================================
-
-include  = "signoff/kirton_rce.limits.toml"
-design   = "eco/design.json"
-patience = 4
-
-# make signoff builds release 1.1 into build/flow/signoff and the ECO on its
-# routed database into build/flow/eco1
-[vars]
-start = "signoff"
-run   = "eco1"
-
-[files]
-synth = "build/flow/eco1_synth/1_synth.v"
-odb   = "build/flow/$run/final.odb"
-gds   = "build/flow/$run/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen layout of release 1.1
-# ----------------------------------------------------------------------------
-
-# The fill under the new cells is taken out and the freed sites filled again.
-# The placement check does not count filler cells, so the exception that
-# would name them matches nothing and is not listed; the ECO's record gives
-# the fill removed and added.
-[frozen]
-start  = "build/flow/$start/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# ----------------------------------------------------------------------------
-# Platform and supply
-# ----------------------------------------------------------------------------
-
-# No [platform] table. The seven-layer platform differs from the kit only in
-# its technology LEF, which drops V7 to Pad, and the cell and macro views are
-# the kit's own. The locked [routing] table holds signal and supply wires to
-# M7, and the GDS layer check of the project covers M8 and M9.
-
-# No [power] table. The M7 feed points are block pins of VDD and VSS, so ir
-# feeds each net there, in the default mode (func) and corner (TT).
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/kirton_rce_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/kirton_rce_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros and their simulation models
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped and chains stitched in the layout; the RTL holds scan_out low"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["mem_wr_tag[9]"]
-reason = "the top bit of the entry field in the write tag is 0 while TRACKER_DEPTH is 8 or less"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]"]
-reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-# Only the functional mode is searched. Shift mode moves data along chains
-# that stay inside one domain, so the reset entry names func alone and shift
-# has no entry (an entry for shift matches no crossing and fails).
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_fabric_n"]
-modes  = ["func"]
-reason = "asynchronous reset inputs, each into the two-stage reset synchronizer of its own domain"
-
-# Synthesis shares the top Gray bit with the top bit of the binary pointer,
-# so a pointer crossing can start at either register.
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_desc_fifo.wr_*"]
-to     = ["u_desc_fifo.u_wr_gray_sync.meta*"]
-reason = "descriptor FIFO write pointer, Gray-coded, into the core domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_desc_fifo.rd_*"]
-to     = ["u_desc_fifo.u_rd_gray_sync.meta*"]
-reason = "descriptor FIFO read pointer, Gray-coded, into the fabric domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_desc_fifo.g_word*"]
-reason = "descriptor FIFO words, read by the core only below the write pointer seen through its synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cpl_fifo.wr_*"]
-to     = ["u_cpl_fifo.u_wr_gray_sync.meta*"]
-reason = "completion FIFO write pointer, Gray-coded, into the fabric domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cpl_fifo.rd_*"]
-to     = ["u_cpl_fifo.u_rd_gray_sync.meta*"]
-reason = "completion FIFO read pointer, Gray-coded, into the core domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cpl_fifo.g_word*"]
-reason = "completion records, read by the fabric only below the write pointer seen through its synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ahb_slave.enable_f", "u_ahb_slave.ack_f", "u_ahb_slave.fabric_in_reset_f"]
-to     = ["u_scheduler.u_fabric_sync.meta*"]
-reason = "CTRL.ENABLE, the reset acknowledgement and fabric in reset, levels into the core domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_scheduler.reset_req_c", "u_scheduler.idle_c", "u_scheduler.core_in_reset_c"]
-to     = ["u_ahb_slave.u_core_sync.meta*"]
-reason = "reset request, IDLE and core in reset, levels into the fabric domain"
-
-# ARENA_BASE is static by the register map. Listed as qualified, so the
-# structure behind that rule is checked as well.
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb_slave.arena_base_f*"]
-to     = ["u_scheduler.arena_base*"]
-reason = "ARENA_BASE is writable only after ENABLE has been low for 8 fabric cycles with IDLE set, and the core takes it with a MOVE, which needs the synchronized ENABLE"
-
-# ----------------------------------------------------------------------------
-# Goals
-# ----------------------------------------------------------------------------
-
-# Release 1.2 adds at most 0.05 mW to release 1.1's 87.35 mW
-[[goal]]
-figure = "power_mw"
-max    = 87.40
-
-# ECO size: no start cell moves, at most 50 are resized, and at most 2% of
-# release 1.1's 54,911 signal nets are routed again
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 50
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 1098
-
-# Cells added, hold buffers included. The figure leaves filler cells out.
-[[goal]]
-figure = "cells_added"
-max    = 500
-
-# Release 1.1's +57.5 ps at SS less 5 ps, and +5 ps of hold at FF
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.0525
-
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.005
