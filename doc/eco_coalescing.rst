@@ -6,6 +6,10 @@
 Kirton-RCE release 1.2: interrupt coalescing
 =============================================
 
+Release 2.0 carries interrupt coalescing in the RTL, as the unit
+``rce_irq_coalesce``, and its build applies no patch. This document stays as
+release 1.2's plan. The ECO's patches and scripts are kept at commit 7ee18da.
+
 1 Design
 ========
 

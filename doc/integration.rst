@@ -16,11 +16,10 @@ arcs, but not the rules that the chip must keep around them. This document
 gives those rules: the arrangement of the engines, pins, supply feed points,
 the keep-out, clocks, resets, scan, port budgets and the technology used.
 
-Figures come from run signoff of release 1.1 (commit ed55767), the routed
-block that ``signoff`` signs off,
-unless another run is named. Coordinates are in um from the die's
-south-west corner. Figures marked as estimates rest on the typical-only
-SRAM models (section 11).
+Figures come from run signoff of release 1.1 (commit ed55767), the last
+full layout of the block, unless another run is named. Coordinates are in
+um from the die's south-west corner. Figures marked as estimates rest on the
+typical-only SRAM models (section 11).
 
 2 Arrangement in the chip
 =========================
@@ -339,30 +338,25 @@ figures of this document that rest on those models. All are estimates.
                                 at SS) touches no macro
    ===========================  ==================================================
 
-12 Release 1.2
-==============
+12 Interrupt coalescing
+=======================
 
-Release 1.2 is release 1.1 with interrupt coalescing added as an ECO on its
-routed block (*Kirton-RCE release 1.2: interrupt coalescing*). Everything
-in sections 1 to 11 holds for it, with the changes below. Its figures come
-from run eco1.
+From release 2.0, interrupt coalescing (*Kirton-RCE interface
+specification*, section 8.5) is part of the block, held in the
+``clk_fabric`` domain by the unit ``rce_irq_coalesce``. Release 1.2 had the
+same function and register map. The rest of this document holds with the
+changes below, and its layout figures stay those of release 1.1 until
+release 2.0 has its own sign-off run.
 
-* ``ID[15:8]`` reads 8'h02, so firmware can tell release 1.2 from earlier
-  releases.
+* ``ID[15:8]`` reads 8'h02, as in release 1.2, so firmware can tell a block
+  with coalescing from release 1.1, which reads 8'h01.
 * ``irq`` is still a level, driven from a register in the ``clk_fabric``
   domain. It may now stay low while records wait, until CPL_COUNT reaches
   IRQ_THRESHOLD (``CTRL[12:8]``) or IRQ_HOLDOFF (0x054) cycles of
-  ``clk_fabric`` have passed (*Kirton-RCE interface specification*, section
-  8.5). Both fields reset to 0, which gives release 1.1's ``irq``, so
-  firmware written for release 1.1 runs unchanged.
-* No port was added or removed and no pin moved. The views are the same
-  set as in release 1.1 (``make handoff RUN=eco1``).
-* The ``clk_fabric`` chain (15) holds 682 flip-flops, an even number, so
-  its ``scan_out`` is no longer inverted. The other 15 chains are
-  unchanged.
-* ``clk_fabric`` reaches its registers between 126.2 and 195.3 ps at SS
-  (skew 69.1 ps), since the 29 new flip-flops are clocked through their
-  gates without tree buffers. The AHB-Lite port registers sit within 12.1 ps
-  of their mean arrival at SS. ``clk_core`` is unchanged (311.6 to 354.2
-  ps).
-
+  ``clk_fabric`` have passed. Both fields reset to 0, which gives release
+  1.1's ``irq``, so firmware written for release 1.1 runs unchanged.
+* No port is added or removed, and no crossing between the clocks.
+* Coalescing adds 29 flip-flops and two clock gates to the ``clk_fabric``
+  domain and none to ``clk_core``. The ``clk_fabric`` chain (15) therefore
+  holds 682 flip-flops, as in release 1.2. That is an even number, so its
+  ``scan_out`` is not inverted.

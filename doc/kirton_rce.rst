@@ -42,9 +42,10 @@ listed in Table 1.
 ==============================
 
 Everything runs on ``clk_core`` except the AHB-Lite slave, its registers,
-``irq`` and the fabric halves of the two crossing FIFOs. Each reset input
-passes through a two-stage synchronizer of its own domain (``rce_reset_sync``).
-Every flip-flop has a synchronous reset or none.
+the interrupt coalescing unit, ``irq`` and the fabric halves of the two
+crossing FIFOs. Each reset input passes through a two-stage synchronizer of
+its own domain (``rce_reset_sync``). Every flip-flop has a synchronous reset
+or none.
 
 The core reset sequencer sits in ``rce_scheduler``. It drives ``drain`` while
 the outstanding requests are answered and ``core_rst`` while the core logic is
@@ -106,9 +107,11 @@ The crossings are listed in Table 2. Each uses one scheme.
    ==============================  ============  =================================
 
 The error counters travel in the completion record, so no counter crosses on
-its own. The reset handshake is four-phase. The fabric's acknowledgement is
-set while the fabric domain is in reset, so a core reset never waits for a
-domain that is itself held in reset.
+its own. Interrupt coalescing reads CPL_COUNT and CPL_VALID from the
+completion FIFO's read side and keeps all of its state in the fabric domain,
+so it adds no crossing. The reset handshake is four-phase. The fabric's
+acknowledgement is set while the fabric domain is in reset, so a core reset
+never waits for a domain that is itself held in reset.
 
 The FIFO pointers are reset as follows. The descriptor FIFO's write side is
 held empty while the fabric is in reset or has acknowledged a core reset, and
@@ -130,6 +133,9 @@ The units are listed in Table 3, one module a file under ``rtl/``.
    ``rce_ahb_slave``       fabric   AHB-Lite slave, registers, descriptor
                                     staging, completion pop, ``irq``, fabric
                                     side of the reset handshake
+   ``rce_irq_coalesce``    fabric   completion interrupt threshold and
+                                    hold-off, instantiated in
+                                    ``rce_ahb_slave``
    ``rce_cdc_fifo``        both     asynchronous FIFO, two instances
    ``rce_scheduler``       core     descriptors, conflicts, allocation,
                                     records, core reset sequencer
@@ -152,6 +158,38 @@ The units are listed in Table 3, one module a file under ``rtl/``.
    ``rce_sync``            either   two-stage synchronizer
    ``rce_reset_sync``      either   reset synchronizer
    ======================  =======  ==========================================
+
+``rce_irq_coalesce`` implements the completion interrupt of *Kirton-RCE
+interface specification*, section 8.5. It takes the slave's clock
+(``clk_fabric``), reset (``fabric_rst``) and ``scan_en``, and its registers
+are clocked through two clock gates of its own, as listed in Table 3a. The
+reset is in both gates' enables, so a fabric reset clears all three
+registers.
+
+.. table:: Table 3a. Registers of ``rce_irq_coalesce``
+
+   ==============  ====  ==========================  ===================================
+   Register        Bits  Loaded with                 Clock gate enable
+   ==============  ====  ==========================  ===================================
+   ``threshold``   5     ``CTRL[12:8]`` on a         ``CTRL`` write, ``IRQ_HOLDOFF``
+                         ``CTRL`` write              write or fabric reset
+   ``holdoff``     12    ``IRQ_HOLDOFF[11:0]`` on    the same gate as ``threshold``
+                         an ``IRQ_HOLDOFF`` write
+   ``wait_count``  12    0 on an OKAY pop, else the  CPL_VALID or fabric reset
+                         count plus one, held at
+                         4,095
+   ==============  ====  ==========================  ===================================
+
+Both settings load in the data phase of an OKAY write, from the same write
+strobes as the slave's other registers, and the slave reads them back in
+``CTRL`` and ``IRQ_HOLDOFF``. The wait count is cleared at the edge that ends
+the address phase of an OKAY ``CPL_POP`` write. Its clock stops while the
+completion FIFO is empty. The FIFO empties only by a pop, which clears the
+count at the same edge, or in a reset of both domains, in which the fabric
+reset clears it, so the count is 0 whenever CPL_VALID is 0. The unit's one
+combinational output, ``due``, is (CPL_COUNT >= ``threshold``) or
+(``wait_count`` >= ``holdoff``). The slave's ``irq`` register loads the
+AND of IRQ_ENABLE, CPL_VALID and ``due``, and is cleared by the fabric reset.
 
 4 Pipelines
 ===========
@@ -331,8 +369,10 @@ shift paths are repaired too. Any leaf whose sinks still see more than 60 ps
 at SS on placement parasitics gets a second buffer on the same parent net,
 each buffer driving half the sinks from their centre.
 
-``clk_fabric`` (653 sinks, 7 clock gates, south of the core) is built by the
-stock tree builder from its port's net and the nets behind its clock gates.
+``clk_fabric`` (682 register sinks, 9 clock gates, south of the core) is
+built by the stock tree builder from its port's net and the nets behind its
+clock gates. Interrupt coalescing accounts for 29 of those registers and 2
+of the gates.
 
 ``clk_core`` is a designed tree, section 7.2.
 

@@ -18,7 +18,8 @@ walk with its back-pointer cache, and the reset sequences.
 
 Time advances in ``clk_core`` cycles through ``tick()``. The fabric clock is
 derived from it at the nominal ratio of 5 to 17, so that rules counted in
-``clk_fabric`` cycles (ENABLE settling, reset lengths) can be checked. The
+``clk_fabric`` cycles (ENABLE settling, reset lengths, the interrupt
+hold-off) can be checked. The
 environment answers the model's requests between ticks, and each answer is
 stamped with the current cycle.
 
@@ -97,13 +98,12 @@ for 8 ``clk_fabric`` cycles and no entry is in use. A testbench comparing the
 RTL with the model masks IDLE for the 8 ``clk_fabric`` cycles that follow a
 change of ENABLE, since the specification does not fix its value there.
 
-Release 1.2 adds interrupt coalescing through the patch ``eco/model.patch``,
-which ``make eco-sources`` applies to a copy of the model and its tests in
-build/eco/src. The patched model keeps IRQ_THRESHOLD in ``CTRL[12:8]``,
-``IRQ_HOLDOFF`` at 0x054 and the wait count, which moves at each
-``clk_fabric`` edge by the rule of the interface specification, section 8.5.
-``irq()`` then gives the level that ``irq`` takes at the next fabric edge.
-``make eco-model`` runs the patched tests.
+The completion interrupt follows the interface specification, section 8.5.
+The model keeps IRQ_THRESHOLD in ``CTRL[12:8]``, ``IRQ_HOLDOFF`` at 0x054 and
+the wait count (``wait_count``). The wait count moves at each
+``clk_fabric`` edge and holds at ``WAIT_LIMIT`` (4,095). It is 0 while the
+completion FIFO is empty or the fabric domain is in reset, and a pop clears
+it. ``irq()`` gives the level that ``irq`` takes at the next fabric edge.
 
 3 Resets
 ========
@@ -198,22 +198,25 @@ The tests that cover the main rules are listed in Table 2.
 
 .. table:: Table 2. Main directed tests
 
-   ===================================================  ==============================
-   Test                                                 Rule (interface specification)
-   ===================================================  ==============================
-   ``test_hsiao_corrects_every_single_bit_position``    section 4.3
-   ``test_poisoned_word_is_always_uncorrectable``       section 4.4
-   ``test_core_reset_with_half_the_frame_moved``        section 3.2, repair by mask
-   ``test_invalidate_makes_the_move_see_the_new_list``  section 7.2
-   ``test_uncorrectable_chunk_word_holds_the_entry``    section 9.4
-   ``test_fabric_reset_keeps_the_completion_fifo``      section 3.3
-   ``test_both_resets_skip_the_drain``                  section 3.4
-   ``test_two_descriptors_naming_one_frame``            section 9.2
-   ``test_same_frame_record``                           section 9.2
-   ``test_host_write_racing_the_copy``                  section 5.3
-   ``test_retirement_follows_last_swap``                section 5.4
-   ``test_record_reservation_of_sixteen``               section 9.2
-   ===================================================  ==============================
+   ======================================================  ==============================
+   Test                                                    Rule (interface specification)
+   ======================================================  ==============================
+   ``test_hsiao_corrects_every_single_bit_position``       section 4.3
+   ``test_poisoned_word_is_always_uncorrectable``          section 4.4
+   ``test_core_reset_with_half_the_frame_moved``           section 3.2, repair by mask
+   ``test_invalidate_makes_the_move_see_the_new_list``     section 7.2
+   ``test_uncorrectable_chunk_word_holds_the_entry``       section 9.4
+   ``test_fabric_reset_keeps_the_completion_fifo``         section 3.3
+   ``test_both_resets_skip_the_drain``                     section 3.4
+   ``test_two_descriptors_naming_one_frame``               section 9.2
+   ``test_same_frame_record``                              section 9.2
+   ``test_host_write_racing_the_copy``                     section 5.3
+   ``test_retirement_follows_last_swap``                   section 5.4
+   ``test_record_reservation_of_sixteen``                  section 9.2
+   ``test_threshold_counts_records``                       section 8.5
+   ``test_holdoff_counts_fabric_cycles_from_the_record``   section 8.5
+   ``test_fabric_reset_clears_the_coalescing_fields``      sections 3.3, 8.5
+   ======================================================  ==============================
 
 ``test_missing_invalidate_walks_the_stale_list``,
 ``test_race_check_fails_without_the_order_guard`` and

@@ -106,6 +106,8 @@ run repeats exactly on RTL and on netlists.
    state on an OKAY write to ``DESC_PUSH`` and none on
    other OKAY transfers, a read right behind a write seeing
    its effect, ``irq`` level
+   ``irq`` in every fabric cycle against the threshold and   8.5
+   hold-off rule, in the coalesce test (section 2.1)
    Reset sequences and output levels in reset, a write beat  2, 3.2, 3.3,
    presented before a core reset kept until accepted, every  3.4
    valid and ready low from the bound of a reset of both
@@ -173,20 +175,86 @@ side of the protocol resume once the release has taken effect.
                            unaccepted from before the reset until 1,500 cycles into
                            the drain, then a core reset in every phase of a
                            descriptor push and a record pop crossing
-   ``+test=reset_fabric``  Fabric reset with frames in motion, queued descriptors and  3.3
-                           waiting records, then in every phase of both crossings
+   ``+test=reset_fabric``  Fabric reset with frames in motion, queued descriptors and  3.3, 8.5
+                           waiting records, then in every phase of both crossings.
+                           The run adds ``+then=coalesce +coalesce_seed=2``
    ``+test=reset_both``    Both resets in mid-traffic, with the memory and remap       3.4
                            models reset with the block, and across the crossings.
                            Every valid and ready low from the bound of section 3.4
                            to the release
    ``+test=registers``     Every register, access rule and ERROR case, IDLE and the    8
-                           ``ARENA_BASE`` rules, FIFO capacities, ``irq``
+                           ``ARENA_BASE`` rules, FIFO capacities, ``irq``. The run
+                           adds ``+then=coalesce +coalesce_seed=1``
    ======================  ==========================================================  ==========
 
 Two more runs repeat runs of Table 3 with other seeds. The run
 ``+test=lookup_race +seed=5`` races other lines, and the run
 ``+test=reset_both +seed=2 +verilator+rand+reset+2`` starts every flip-flop,
 memory and bench variable without an initial value from a random state.
+
+2.1 Coalesce test
+-----------------
+
+The coalesce test judges the completion interrupt of section 8.5. Sign-off
+takes at most twelve runs of the bench, so the test has no run of its own.
+With ``+then=coalesce`` it follows the test of its run, starts from a reset
+of both domains and draws from its own seed (``+coalesce_seed``). The runs
+``reset_fabric`` and ``registers`` carry it with seeds 2 and 1. It is judged
+on the RTL and on the netlists, as every other run is.
+
+``irq`` is compared in every fabric cycle with a bench model of section 8.5.
+Records cross from the core at times that the ports do not show, so the
+model keeps every pair of CPL_COUNT and wait count that the records known to
+the bench, the pops, back-to-back ``STATUS`` reads and the ``irq`` seen so
+far still allow, and the test fails when none is left. Each run prints which
+of the 13 cases of Table 4 it reached, and fails if one is missing.
+
+.. table:: Table 4. Cases of the coalesce test
+
+   ==========================================  ====================================================
+   Case, as printed                            Reached when
+   ==========================================  ====================================================
+   ``threshold 0``, ``threshold 1``            ``irq`` is high at that threshold before the
+                                               hold-off has passed
+   ``threshold 16``                            ``irq`` is low with 15 records and high with 16,
+                                               before the hold-off has passed
+   ``threshold 17-31``                         with 16 records, ``irq`` is low until the hold-off
+                                               has passed and high after it
+   ``hold-off 0``                              ``irq`` is high below the threshold
+   ``hold-off 1``                              ``irq`` is low at wait count 0 and high at 1, below
+                                               the threshold
+   ``hold-off 4095``                           ``irq`` is high once a record has held the wait
+                                               count at 4,095 for 16 cycles
+   ``pop in a wait``                           a pop during a wait with two records or more, and
+                                               ``irq`` high when the new wait reaches the hold-off
+   ``records while irq high``                  a record arrives while ``irq`` is high, and ``irq``
+                                               stays high
+   ``IRQ_ENABLE off and on``                   with a record due, ``irq`` falls when IRQ_ENABLE
+                                               drops and rises when it returns
+   ``fabric reset in a wait``                  a fabric reset in the middle of a wait, and ``irq``
+                                               high at the end of the next wait on the records kept
+   ``core reset records in a wait``            ABANDONED records of a core reset arrive during a
+                                               wait
+   ``IRQ_HOLDOFF first after a fabric reset``  a read and a write of IRQ_HOLDOFF, each in the
+                                               first cycle after a fabric reset
+   ==========================================  ====================================================
+
+The register checks expect ``ID`` version 8'h02, IRQ_THRESHOLD read back
+in ``CTRL[12:8]``, and IRQ_HOLDOFF at 0x054 as a read/write register with
+reset value 0 and field 11:0. The check that
+``irq`` is high while IRQ_ENABLE is 1 and a record waits applies only while
+the threshold is 0 or 1 or the hold-off is 0, which is the case in every
+test but the coalesce test.
+
+Each of eight faults, applied to a copy of the RTL, fails both coalesce
+runs: ``irq`` ignoring the hold-off, a wait count that does not saturate, a
+pop that does not clear the wait count, either compare taken as
+greater-than, a fabric reset that does not clear the wait count, a wait
+count that runs while the FIFO is empty, and a threshold without reset. The
+RTL of release 1.1, which has no coalescing, fails all twelve runs. The
+reference model follows the same rule (*Kirton-RCE reference model*,
+section 2.5). Its directed tests check each case above and fail for six such
+faults in the model.
 
 3 Readings of the specification
 ===============================
@@ -228,10 +296,10 @@ and the same three survivors.
 
 Each of the three survivors, and the two survivors of the draw on commit
 59fd801 that had not been tried since, was applied by hand to a copy of the
-RTL. None of the five fails any of the twelve runs. Table 4 gives what each
+RTL. None of the five fails any of the twelve runs. Table 5 gives what each
 changes at the block's ports and what answers it.
 
-.. table:: Table 4. Surviving mutants
+.. table:: Table 5. Surviving mutants
 
    ===============================  ===========================  ======================================
    Mutant                           Change at the block's ports  Answer
@@ -262,9 +330,9 @@ drain ends when it reads 7. Nothing else reads it, and it has no reset.
 
 The mutant inverts bit 2 at the register's output, so every reader sees the
 stored value with bit 2 inverted. Each RTL count *v* is paired with a stored
-value of the mutant as shown in Table 5.
+value of the mutant as shown in Table 6.
 
-.. table:: Table 5. RTL count and mutant register
+.. table:: Table 6. RTL count and mutant register
 
    ========================  ===  ===  ===  ===  ===  ===  ===  ===
    RTL count                 0    1    2    3    4    5    6    7
@@ -354,10 +422,10 @@ after the last swap or walk_done".
 5 Scripts beside the testbench
 ==============================
 
-Three scripts of the project check what ``signoff`` leaves out. Table 6
+Three scripts of the project check what ``signoff`` leaves out. Table 7
 lists them with their state, the netlist checks on run m7.
 
-.. table:: Table 6. Own checks
+.. table:: Table 7. Own checks
 
    ========================  ========================================  ==========================================
    Script                    What it checks                            State
@@ -385,68 +453,19 @@ Yosys's one-hot recoding of ``record_state`` could start in a code that it
 never leaves and stall the reset sequence, so synthesis keeps the RTL's state
 encoding.
 
-6 Release 1.2 additions
-=======================
-
-Release 1.2 keeps ``tb/kirton_rce_tb.sv`` as released and changes it through
-the patch ``eco/tb.patch``, which ``make eco-sources`` applies to a copy in
-build/eco/src. The patch changes only the checks that the coalescing change
-alters: ``ID`` reads version 8'h02, ``CTRL`` reads back IRQ_THRESHOLD in
-bits 12:8, and 0x054 is a read/write register with reset value 0 and field
-11:0 instead of an unmapped address. The released check that ``irq`` is high
-while a record waits applies whenever the threshold is 0 or 1 or the
-hold-off is 0, which includes every released run.
-
-The bench may run twelve runs at most, so the new test ``coalesce`` runs in
-two released runs after their own test, from a reset of both domains and
-with a seed of its own, as listed in Table 7.
-
-.. table:: Table 7. Runs with the coalesce test
-
-   ========================================================  =============
-   Plusargs                                                  Coalesce seed
-   ========================================================  =============
-   ``+test=registers +then=coalesce +coalesce_seed=1``       1
-   ``+test=reset_fabric +then=coalesce +coalesce_seed=2``    2
-   ========================================================  =============
-
-The coalesce test judges ``irq`` in every fabric cycle against a bench model
-of section 8.5. Records cross from the core at times that the ports do not
-show, so the model keeps every pair of CPL_COUNT and wait count that the
-records known to the bench, the pops, back-to-back ``STATUS`` reads and the
-``irq`` seen so far still allow, and fails when none is left. The test covers
-thresholds 0, 1, 16 and 17 to 31, hold-offs 0, 1 and 4,095 with a record held
-past saturation, a pop during a wait, records arriving while ``irq`` is high,
-IRQ_ENABLE dropped and raised, a fabric reset in the middle of a wait, a core
-reset whose ABANDONED records arrive during a wait, and a write of
-IRQ_HOLDOFF in the first cycle after a fabric reset. Each run prints which of
-these 13 cases it reached and fails if one is missing.
-
-Each of eight faults, applied to a copy of the patched RTL, fails both
-coalesce runs: ``irq`` ignoring the hold-off, a wait count that does not
-saturate, a pop that does not clear the wait count, either compare taken as
-greater-than, a fabric reset that does not clear the wait count, a wait count
-that runs while the FIFO is empty, and a threshold without reset. The RTL of
-release 1.1 fails all twelve runs of the patched bench.
-
-The reference model (``eco/model.patch``) gains the same rule, and its tests
-(``make eco-model``) check each case above, and fail for six such faults in
-the model.
-
-
-``signoff``'s equivalence check leaves registers of the SECDED decoder
-undecided between release 1.1's netlist and the patched synthesis
-(*Release 1.2: run signoff at commit 7ee18da*), so an own check stands in
-for it. ``make eco-cone-equiv``
-(scripts/cone_equiv.py) reads both netlists and the cells' Liberty
-functions, cuts the next-state cone of every register of ``u_secded_dec``
-at registers, macros and ports, matched by name, with ``scan_en`` held at
-0, and proves each pair of cones equal with ABC, by ``cec`` or, where that
-runs out of time, by a BDD of the miter. Only an explicit proof passes. It
-proves all 273 registers on the netlists of both release runs of 1.2, and
-fails on two copies of the ECO netlist with one gate of the decoder
-changed, one at the output and one in a syndrome. Its unit tests
-(tests/test_cone_equiv.py, part of ``make ci``) show a pass on two
-groupings of one function and a failure on a changed gate, a cell without a
-function, unmatched cut points and a pattern that matches nothing. It does
-not prove that the cut points themselves match.
+``scripts/cone_equiv.py`` proves registers of two netlists equal on their
+next-state cones. It reads both netlists and the cells' Liberty functions,
+cuts the cone of every register whose name matches the given patterns at
+registers, macros and ports, matched by name, with the scan enable held at
+0, and proves each pair of cones equal with ABC, by ``cec`` or, where that runs out of time, by a
+BDD of the miter. Only an explicit proof passes. It does not prove that the
+cut points themselves match. In release 1.2, whose ``signoff`` equivalence
+check left registers of the SECDED decoder undecided (*Release 1.2: run
+signoff at commit 7ee18da*), it proved all 273 registers of
+``u_secded_dec`` on the netlists of both release runs, and it failed on two
+copies of those netlists with one gate of the decoder changed, one at the
+output and one in a syndrome. The release 2.0 build does not run it. Its
+unit tests (tests/test_cone_equiv.py, part of ``make ci``) show a pass on
+two groupings of one function and a failure on a changed gate, a cell
+without a function, unmatched cut points and a pattern that matches
+nothing.
