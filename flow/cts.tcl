@@ -208,7 +208,6 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
-optimize_mirroring
 global_connect
 estimate_parasitics -placement
 hold_ports $held
@@ -242,4 +241,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 puts [exec cat $report_dir/cts.rpt]
 
-save_stage 7_cts.odb
+save_stage 7_cts_repair.odb

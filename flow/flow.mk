@@ -50,9 +50,9 @@ KEY_synth     = $(PLATFORM_OUT)/MANIFEST $(FLOW_RTL_FILES) $(FLOW_SDC)
 KEY_floorplan = $(FLOW_DIR)/synth.key flow/common.tcl flow/floorplan.tcl $(FLOW_SDC)
 KEY_pdn       = $(FLOW_DIR)/floorplan.key flow/common.tcl flow/pdn.tcl
 KEY_scan      = $(FLOW_DIR)/pdn.key flow/common.tcl flow/scan.tcl
-KEY_place     = $(FLOW_DIR)/scan.key flow/common.tcl flow/place.tcl
-KEY_stitch    = $(FLOW_DIR)/place.key flow/common.tcl flow/stitch.tcl
-KEY_cts       = $(FLOW_DIR)/stitch.key flow/common.tcl flow/corners.tcl flow/cts.tcl flow/core_tree.tcl
+KEY_place     = $(FLOW_DIR)/scan.key flow/common.tcl flow/place.tcl flow/mirror.tcl
+KEY_stitch    = $(FLOW_DIR)/place.key flow/common.tcl flow/stitch.tcl flow/clone_gates.tcl
+KEY_cts       = $(FLOW_DIR)/stitch.key flow/common.tcl flow/corners.tcl flow/cts.tcl flow/core_tree.tcl flow/mirror.tcl
 KEY_grt       = $(FLOW_DIR)/cts.key flow/common.tcl flow/corners.tcl flow/grt.tcl
 KEY_route     = $(FLOW_DIR)/grt.key flow/common.tcl flow/corners.tcl flow/route.tcl
 KEY_eco       = $(FLOW_DIR)/route.key flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl
@@ -68,7 +68,8 @@ VARS_pdn       = $(sort $(filter PDN_% RING_% FEED_%,$(.VARIABLES)))
 VARS_scan      = TIE_FANOUT
 VARS_place     = PLACE_DENSITY PLACE_ROUTABILITY PLACE_PAD DETAIL_PAD POWER_DENSITY IR_LIMIT_PCT MACRO_POWER \
                  SUPPLY_VOLTAGE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_FREE_PORTS
-VARS_stitch    = SCAN_CHAINS SCAN_PORT_BUFFER SCAN_ORDER
+VARS_stitch    = SCAN_CHAINS SCAN_PORT_BUFFER SCAN_ORDER CORE_TREE_CLOCK CORE_CLONE_SPAN CORE_CLONE_SINKS CORE_CLONE_KEEP \
+                 CTS_WIRE_LAYER CORE_KEEPOUT_CLEARANCE DETAIL_PAD
 VARS_cts       = $(sort $(filter CORE_%,$(.VARIABLES))) FLOW_LAYER_RC CLOCK_LEAF_SLEW CLOCK_SPLIT_ROUNDS MACRO_CLOCK_PINS CLOCK_TAP_CELL CLOCK_TAP_OFFSET CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                  SETUP_MARGIN REPAIR_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
 VARS_grt       = GRT_ADJUSTMENTS GRT_ITERATIONS GRT_SLEW_MARGIN SETUP_MARGIN REPAIR_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
@@ -77,7 +78,8 @@ VARS_eco       = ECO_HOLD_MARGIN ECO_SLOW_HOLD_MARGIN ECO_SETUP_RESERVE ECO_SWAP
                  ECO_TRIAL_PINS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DROUTE_END_ITER
 VARS_final     = FILL_CELLS
 
-settings = $(foreach name,$(1),$(name)=$($(name));)
+# THREADS is in every key: a stage built at another thread count is redone
+settings = $(foreach name,$(1) THREADS,$(name)=$($(name));)
 
 define key_rule
 $(1): FORCE $$(KEY_$(2))
@@ -134,6 +136,12 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.key
 STAGE_RUN = mkdir -p $(FLOW_DIR)/logs && $(call TIMED,$(1)) $(OPENROAD) -exit -no_init -threads $(THREADS) \
             flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
+# Mirroring runs on the saved database in a session of its own (flow/mirror.tcl)
+MIRROR_RUN = MIRROR_IN=$(FLOW_DIR)/$(1).odb MIRROR_OUT=$(FLOW_DIR)/$(2).odb $(call TIMED,$(2)_mirror) \
+             $(OPENROAD) -exit -no_init -threads 1 flow/mirror.tcl > $(FLOW_DIR)/logs/$(2)_mirror.log 2>&1 \
+             || { tail -30 $(FLOW_DIR)/logs/$(2)_mirror.log; exit 1; }; \
+             grep -E 'DPL-002[0-3]' $(FLOW_DIR)/logs/$(2)_mirror.log
+
 .PHONY: floorplan pdn scan place
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn:       $(FLOW_DIR)/3_pdn.odb
@@ -154,6 +162,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.key $(FLOW_DIR)/3_pdn.odb
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.key $(FLOW_DIR)/4_scan.odb
 	$(call STAGE_RUN,5_place,place)
+	@$(call MIRROR_RUN,5_place_legal,5_place)
 	@cat $(FLOW_DIR)/reports/place.rpt
 
 $(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/5_place.odb flow/image.tcl
@@ -178,6 +187,7 @@ $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/stitch.key $(FLOW_DIR)/5_place.odb
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.key $(FLOW_DIR)/6_stitch.odb
 	$(call STAGE_RUN,7_cts,cts)
+	@$(call MIRROR_RUN,7_cts_repair,7_cts)
 	@cat $(FLOW_DIR)/reports/cts.rpt
 
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/grt.key $(FLOW_DIR)/7_cts.odb
@@ -236,7 +246,7 @@ scan-shift: $(FLOW_DIR)/6_stitch.v $(FLOW_DIR)/scan_chains.json
 
 .PHONY: flow-times
 flow-times:
-	@for stage in 1_synth 2_floorplan 3_pdn 4_scan 5_place 6_stitch 7_cts 8_grt 9_route 9_extract 9_eco 10_final 11_gds; do \
+	@for stage in 1_synth 2_floorplan 3_pdn 4_scan 5_place 5_place_mirror 6_stitch 7_cts 7_cts_mirror 8_grt 9_route 9_extract 9_eco 10_final 11_gds; do \
 	    printf '%-12s %8s s\n' $$stage "$$(cat $(FLOW_DIR)/logs/$$stage.seconds 2>/dev/null || echo -)"; done
 
 # ----------------------------------------------------------------------------
@@ -306,3 +316,44 @@ stitch-checks-selftest: $(FLOW_DIR)/6_stitch.odb
 	    tests/scan/stitch_checks_selftest.tcl > $(CHECK_DIR)/stitch_checks.log 2>&1 \
 	    || { grep -E '^(MISS|CAUGHT|stitch checks)' $(CHECK_DIR)/stitch_checks.log; exit 1; }
 	@grep -E '^(MISS|CAUGHT|stitch checks)' $(CHECK_DIR)/stitch_checks.log
+
+# ----------------------------------------------------------------------------
+# Stage checksums and build comparison
+# ----------------------------------------------------------------------------
+
+.PHONY: stage-checksums compare-builds stage-checksums-selftest
+stage-checksums:
+	$(PYTHON) scripts/stage_checksums.py --run-dir $(FLOW_DIR) --out $(FLOW_DIR)/checksums.txt --threads $(THREADS)
+
+# BUILD_A and BUILD_B name two run folders, each with its checksums.txt
+compare-builds:
+	$(PYTHON) scripts/stage_checksums.py --compare $(BUILD_A)/checksums.txt $(BUILD_B)/checksums.txt
+
+# One macro moved by one site in a copy of the floorplan, and one marked
+# dont_touch in another, must each be named as the first difference, and
+# two equal copies must compare equal.
+CHECKSUM_CASES := $(CHECK_DIR)/checksums
+
+stage-checksums-selftest: $(FLOW_DIR)/2_floorplan.odb
+	@rm -rf $(CHECKSUM_CASES) && mkdir -p $(CHECKSUM_CASES)/same $(CHECKSUM_CASES)/move $(CHECKSUM_CASES)/dont_touch
+	cp $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/2_floorplan.odb $(CHECKSUM_CASES)/same/
+	for change in move dont_touch; do \
+	    cp $(FLOW_DIR)/1_synth.v $(CHECKSUM_CASES)/$$change/ && \
+	    CASE_DB=$(FLOW_DIR)/2_floorplan.odb CASE_OUT=$(CHECKSUM_CASES)/$$change/2_floorplan.odb CASE_CHANGE=$$change \
+	        $(OPENROAD) -exit -no_init -threads 1 tests/cases/change_one_cell.tcl > $(CHECKSUM_CASES)/$$change.log 2>&1 \
+	        || { cat $(CHECKSUM_CASES)/$$change.log; exit 1; }; done
+	for case in same move dont_touch; do \
+	    $(PYTHON) scripts/stage_checksums.py --run-dir $(CHECKSUM_CASES)/$$case --out $(CHECKSUM_CASES)/$$case/checksums.txt \
+	        > /dev/null || exit 1; done
+	$(PYTHON) scripts/stage_checksums.py --compare $(CHECKSUM_CASES)/same/checksums.txt \
+	    $(CHECKSUM_CASES)/same/checksums.txt > $(CHECKSUM_CASES)/same.txt
+	@grep -q '^EQUAL 2 stages' $(CHECKSUM_CASES)/same.txt || { cat $(CHECKSUM_CASES)/same.txt; exit 1; }
+	@for change in move:COMPONENTS dont_touch:dump-INSTANCE; do \
+	    case=$${change%%:*}; part=$${change#*:}; \
+	    if $(PYTHON) scripts/stage_checksums.py --compare $(CHECKSUM_CASES)/same/checksums.txt \
+	            $(CHECKSUM_CASES)/$$case/checksums.txt > $(CHECKSUM_CASES)/$$case.txt; then \
+	        echo "the comparison passed two builds that differ by one $$case"; exit 1; fi; \
+	    grep -q "^DIFFER floorplan: .*$$part" $(CHECKSUM_CASES)/$$case.txt \
+	        || { cat $(CHECKSUM_CASES)/$$case.txt; echo "the $$case was not named at the floorplan's $$part"; exit 1; }; \
+	    grep '^DIFFER' $(CHECKSUM_CASES)/$$case.txt; done
+	@echo "stage checksums named both changes as they should"

@@ -289,3 +289,26 @@ handoff-selftest: $(HANDOFF_PASSES) check-gds-layers-selftest
 	@grep -v '^set_propagated_clock' $(call handoff_file,sdc_func) > $(HANDOFF_SELF)/ideal.sdc
 	@$(call handoff_refuses,sdc,$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SELF)/ideal.sdc \
 	    --mode-sdc constraints/kirton_rce_func.sdc --ports $(HANDOFF_WORK)/ports.txt,is not propagated,ideal clocks)
+
+# ----------------------------------------------------------------------------
+# Abstract against release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.1's pins come from its own commit built through the power grid,
+# which places the signal pins and the M7 feed points.
+RELEASE_1_1_COMMIT := ed55767
+RELEASE_1_1_DIR    := build/release_1_1
+
+.PHONY: compare-abstract
+$(RELEASE_1_1_DIR)/$(DESIGN_NAME).lef:
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)/src
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)/src
+	$(MAKE) -C $(RELEASE_1_1_DIR)/src --no-print-directory pdn RUN=release_1_1 THREADS=$(THREADS) \
+	    > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	HANDOFF_DB=$(abspath $(RELEASE_1_1_DIR))/src/build/flow/release_1_1/3_pdn.odb HANDOFF_LEF=$@ RUN_NAME=release_1_1 \
+	    $(OPENROAD) -exit -no_init -threads 1 flow/handoff_lef.tcl > $(RELEASE_1_1_DIR)/lef.log 2>&1 \
+	    || { tail -20 $(RELEASE_1_1_DIR)/lef.log; exit 1; }
+
+compare-abstract: $(RELEASE_1_1_DIR)/$(DESIGN_NAME).lef
+	$(PYTHON) scripts/compare_abstract.py $< $(call handoff_file,lef) | tee $(HANDOFF_DIR)/abstract_1_1.txt
+	@grep -q '^PASS abstract' $(HANDOFF_DIR)/abstract_1_1.txt

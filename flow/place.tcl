@@ -47,7 +47,6 @@ repair_design
 
 set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
 detailed_placement
-optimize_mirroring
 estimate_parasitics -placement
 
 # Buffers from the placer and from repair join the supplies here
@@ -164,4 +163,4 @@ report_design_area
 
 puts [exec cat $report_dir/place.rpt]
 
-save_stage 5_place.odb
+save_stage 5_place_legal.odb

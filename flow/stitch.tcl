@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 5_place.odb
+source [file join [file dirname [info script]] clone_gates.tcl]
 
 set block         [ord::get_db_block]
 set chain_count   $::env(SCAN_CHAINS)

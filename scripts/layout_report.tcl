@@ -108,8 +108,8 @@ foreach macro [dict keys $macro_masters] {
 # Cells by kind
 # ----------------------------------------------------------------------------
 
-set counts [dict create cells 0 slvt 0 taps 0 macros 0 fill 0]
-set areas  [dict create cells 0.0 slvt 0.0 taps 0.0 macros 0.0]
+set counts [dict create cells 0 slvt 0 taps 0 macros 0 fill 0 spares 0]
+set areas  [dict create cells 0.0 slvt 0.0 taps 0.0 macros 0.0 spares 0.0]
 set cell_insts {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -123,6 +123,8 @@ foreach inst [$block getInsts] {
     } elseif {$type eq "CORE_SPACER" || [string match ENDCAP* $type] \
               || [string match DECAP* $name] || [string match FILLER* $name]} {
         set kind fill
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spares
     } else {
         set kind cells
         lappend cell_insts $inst
@@ -142,7 +144,8 @@ if {[dict get $counts cells] == 0} {
 
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set utilization [expr {100.0 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]
+set utilization [expr {100.0 * ([dict get $areas cells] + [dict get $areas spares] + [dict get $areas taps] \
+                            + [dict get $areas macros]) / $core_area}]
 set slvt_pct [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]
 set slvt_area_pct [expr {100.0 * [dict get $areas slvt] / [dict get $areas cells]}]
 
@@ -215,6 +218,7 @@ proc cell_kind {master_name} {
 set tree_cells {}
 set clock_of_cell {}
 set clock_rows {}
+set spare_ranges [dict create]
 foreach clock_name $clock_names {
     set clock [get_clocks -quiet $clock_name]
     if {$clock eq ""} {
@@ -273,11 +277,21 @@ foreach clock_name $clock_names {
 
     # Register and macro clock pins that this clock reaches
     set latencies {}
+    set spare_latencies {}
     foreach pin [all_registers -clock_pins] {
         set pin_clocks [lmap item [get_property $pin clocks] {get_name $item}]
-        if {$clock_name in $pin_clocks} {
+        if {$clock_name ni $pin_clocks} {
+            continue
+        }
+        if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+            lappend spare_latencies [get_property $pin arrival_max_rise]
+        } else {
             lappend latencies [get_property $pin arrival_max_rise]
         }
+    }
+    if {[llength $spare_latencies]} {
+        dict set spare_ranges $clock_name [list [llength $spare_latencies] \
+            [tcl::mathfunc::min {*}$spare_latencies] [tcl::mathfunc::max {*}$spare_latencies]]
     }
     if {![llength $latencies]} {
         fail "clock $clock_name reaches no register or macro clock pin"
@@ -384,6 +398,9 @@ if {[dict exists $tree_cells_by_level root]} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
+        if {[string match spare_* [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+            continue
+        }
         if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
             lappend macro_arrivals $arrival
         } else {
@@ -469,11 +486,12 @@ add_line [format "%-46s %8d" "  clock-tree buffers and inverters" [dict get $ins
 add_line [format "%-46s %8d" "  hold buffers (hold*, eco_hold*, eco1_hold*)" [dict get $inserted hold]]
 add_line [format "%-46s %8d" "  port buffers (input*, output*)" [dict get $inserted port]]
 add_line [format "%-46s %8d" "  other repair buffers" [dict get $inserted repair]]
+add_line [format "%-46s %8d %12.1f um2" "spare cells (spare_*), apart from the above" [dict get $counts spares] [dict get $areas spares]]
 add_line [format "%-46s %8d %12.1f um2" "macros" [dict get $counts macros] [dict get $areas macros]]
 add_line [format "%-46s %8d %12.1f um2" "taps" [dict get $counts taps] [dict get $areas taps]]
 add_line [format "%-46s %8d" "fill and decap" [dict get $counts fill]]
 add_line [format "%-46s %8s %12.1f um2" "core" "" $core_area]
-add_line [format "%-46s %8.1f %%" "utilization (cells, taps, macros over core)" $utilization]
+add_line [format "%-46s %8.1f %%" "utilization (cells, spares, taps, macros over core)" $utilization]
 add_line [format "%-46s %8.1f %%   %d of %d standard cells, limit %.0f %%" "SLVT share of instances" \
     $slvt_pct [dict get $counts slvt] [dict get $counts cells] $slvt_limit_pct]
 add_line [format "%-46s %8.1f %%" "SLVT share of cell area" $slvt_area_pct]
@@ -487,6 +505,8 @@ add_figure corner $corner
 add_figure parasitics [string map {" " _} $parasitics]
 add_figure cells [dict get $counts cells]
 add_figure cell_area_um2 [format %.1f [dict get $areas cells]]
+add_figure spare_cells [dict get $counts spares]
+add_figure spare_area_um2 [format %.1f [dict get $areas spares]]
 add_figure clock_tree_cells [dict get $inserted clock]
 add_figure hold_buffers [dict get $inserted hold]
 add_figure port_buffers [dict get $inserted port]
@@ -522,6 +542,13 @@ foreach row $clock_rows {
     add_figure ${name}_latency_mean_ps [format %.1f $mean]
     add_figure ${name}_skew_ps [format %.1f $skew]
     add_figure ${name}_report_clock_skew_ps [dict get $tool_skew $name]
+}
+dict for {name range} $spare_ranges {
+    lassign $range count low high
+    add_line [format "%-11s spare flops %d, %.1f to %.1f ps, apart from the sinks above" $name $count $low $high]
+    add_figure ${name}_spare_flops $count
+    add_figure ${name}_spare_latency_min_ps [format %.1f $low]
+    add_figure ${name}_spare_latency_max_ps [format %.1f $high]
 }
 if {[llength $tree_lines]} {
     add_line ""
