@@ -38,6 +38,7 @@ step mutants        signoff run signoff/kirton_rce.toml --only mutants,coverage 
 step place          make place THREADS="$THREADS" RUN=ci
 step floorplan      make check-floorplan RUN=ci
 step early          make early RUN=ci
+step checksums      make stage-checksums-selftest RUN=ci
 
 # Scan chains on the placed database, and the checks that guard them
 step stitch         make stitch THREADS="$THREADS" RUN=ci
