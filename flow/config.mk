@@ -134,6 +134,18 @@ export PLACE_ROUTABILITY     ?= 1
 export PLACE_PAD             ?= 1
 export DETAIL_PAD            ?= 0
 export FLOW_FREE_PORTS       ?= scan_en
+# Spare groups stand on a diamond lattice SPARE_PITCH apart in x, on rows
+# half a pitch apart. Logic farther than SPARE_RADIUS from every point gets
+# a group of its own. SPARE_REACH bounds a logic cell's distance from a
+# group once legalized, and sets the registers that choose a group's clock.
+export SPARE_PITCH           ?= 40
+export SPARE_RADIUS          ?= 20
+export SPARE_REACH           ?= 25
+export SPARE_KEEPOUT_CLEARANCE ?= 4
+# The fabric's 682 flops lie among clk_core logic in the south-west, and
+# make up at most 49% of any group's registers in run h_spare. Taken by
+# majority, no spare flop went to clk_fabric.
+export SPARE_FABRIC_SHARE    ?= 0.25
 export MACRO_DERATE_TCL      ?=
 
 # ----------------------------------------------------------------------------

@@ -50,7 +50,7 @@ KEY_synth     = $(PLATFORM_OUT)/MANIFEST $(FLOW_RTL_FILES) $(FLOW_SDC)
 KEY_floorplan = $(FLOW_DIR)/synth.key flow/common.tcl flow/floorplan.tcl $(FLOW_SDC)
 KEY_pdn       = $(FLOW_DIR)/floorplan.key flow/common.tcl flow/pdn.tcl
 KEY_scan      = $(FLOW_DIR)/pdn.key flow/common.tcl flow/scan.tcl
-KEY_place     = $(FLOW_DIR)/scan.key flow/common.tcl flow/place.tcl
+KEY_place     = $(FLOW_DIR)/scan.key flow/common.tcl flow/place.tcl flow/spares.tcl
 KEY_stitch    = $(FLOW_DIR)/place.key flow/common.tcl flow/stitch.tcl
 KEY_cts       = $(FLOW_DIR)/stitch.key flow/common.tcl flow/corners.tcl flow/cts.tcl flow/core_tree.tcl
 KEY_grt       = $(FLOW_DIR)/cts.key flow/common.tcl flow/corners.tcl flow/grt.tcl
@@ -67,7 +67,8 @@ VARS_floorplan = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT CORE_MARGIN DIE_WIDTH DI
 VARS_pdn       = $(sort $(filter PDN_% RING_% FEED_%,$(.VARIABLES)))
 VARS_scan      = TIE_FANOUT
 VARS_place     = PLACE_DENSITY PLACE_ROUTABILITY PLACE_PAD DETAIL_PAD POWER_DENSITY IR_LIMIT_PCT MACRO_POWER \
-                 SUPPLY_VOLTAGE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_FREE_PORTS
+                 SUPPLY_VOLTAGE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_FREE_PORTS \
+                 SPARE_PITCH SPARE_RADIUS SPARE_REACH SPARE_KEEPOUT_CLEARANCE SPARE_FABRIC_SHARE TIE_FANOUT
 VARS_stitch    = SCAN_CHAINS SCAN_PORT_BUFFER SCAN_ORDER
 VARS_cts       = $(sort $(filter CORE_%,$(.VARIABLES))) FLOW_LAYER_RC CLOCK_LEAF_SLEW CLOCK_SPLIT_ROUNDS MACRO_CLOCK_PINS CLOCK_TAP_CELL CLOCK_TAP_OFFSET CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                  SETUP_MARGIN REPAIR_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT

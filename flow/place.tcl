@@ -42,6 +42,8 @@ global_placement -timing_driven $routability \
     -pad_left  $::env(PLACE_PAD) \
     -pad_right $::env(PLACE_PAD)
 
+source [file join [file dirname [info script]] spares.tcl]
+
 estimate_parasitics -placement
 repair_design
 
@@ -79,6 +81,8 @@ set cells 0
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -90,6 +94,10 @@ foreach inst [$block getInsts] {
     } elseif {![string match FILLER* $name] && ![string match DECAP* $name]} {
         incr cells
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_count
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
 
@@ -98,6 +106,8 @@ puts $report "Placement of $::env(RUN_NAME)"
 puts $report ""
 puts $report [format "%-44s %12d" "cells as placed (no taps, fill, decap)" $cells]
 puts $report [format "%-44s %12.1f um2" "cell area" $cell_area]
+puts $report [format "%-44s %12d" "of which spare cells" $spare_count]
+puts $report [format "%-44s %12.1f um2" "spare cell area" $spare_area]
 puts $report [format "%-44s %12.1f um2" "tap area" $tap_area]
 puts $report [format "%-44s %12.1f um2" "macro area" $macro_area]
 puts $report [format "%-44s %12.1f um2" "core area" $core_area]
