@@ -299,8 +299,9 @@ scan-shift-selftest: $(FLOW_DIR)/6_stitch.v $(FLOW_DIR)/scan_chains.json
 	$(PYTHON) tests/scan/scan_shift_selftest.py --netlist $(FLOW_DIR)/6_stitch.v \
 	    --chains $(FLOW_DIR)/scan_chains.json --work $(CHECK_DIR)/scan_shift
 
-# An unstitched flop, a chain on two clocks, unbalanced chains and a chain
-# ending on a synchronizer first stage must each stop the stitch stage.
+# An unstitched flop, a chain on two clocks, unbalanced chains, a chain
+# ending on a synchronizer first stage and a spare flop in a chain must
+# each stop the stitch stage.
 stitch-checks-selftest: $(FLOW_DIR)/6_stitch.odb
 	@mkdir -p $(CHECK_DIR)
 	RUN_DIR=$(CHECK_DIR) CASE_DB=$(FLOW_DIR)/6_stitch.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \

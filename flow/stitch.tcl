@@ -69,12 +69,17 @@ proc distance {a b} {
 # Clocks and synchronizers
 # ----------------------------------------------------------------------------
 
-# STA traces each clock through the buffers and clock gates to the flops
+proc is_spare {name} {
+    return [string match spare_* $name]
+}
+
+# STA traces each clock through the buffers and clock gates to the flops.
+# Spare flops are left out: they stay in no chain.
 proc scan_flop_clocks {} {
     set clock_of [dict create]
     set unclocked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare [$inst getName]]} {
             continue
         }
         set name [$inst getName]
@@ -566,8 +571,9 @@ proc reach_port {net port depth} {
     return -1
 }
 
-# Every SDFH in exactly one chain, one clock per chain, no synchronizer
-# first stage at a chain end, chains of a domain within the limit.
+# Every SDFH but the spares in exactly one chain, no spare in any, one
+# clock per chain, no synchronizer first stage at a chain end, chains of a
+# domain within the limit.
 proc check_chains {chain_count clock_of first_stages limit} {
     set problems {}
     set traced [dict create]
@@ -577,6 +583,12 @@ proc check_chains {chain_count clock_of first_stages limit} {
         if {$problem ne ""} {
             lappend problems "chain $index: $problem"
         }
+        foreach name $chain {
+            if {[is_spare $name]} {
+                lappend problems "chain $index holds the spare flop $name"
+            }
+        }
+        set chain [lmap name $chain {expr {[is_spare $name] ? [continue] : $name}}]
         set clocks [lsort -unique [lmap name $chain {dict get $clock_of $name}]]
         if {[llength $clocks] != 1} {
             lappend problems "chain $index: [llength $chain] flops on [llength $clocks] clocks ($clocks)"
@@ -631,6 +643,9 @@ proc check_chains {chain_count clock_of first_stages limit} {
 
 lassign [check_chains $chain_count $clock_of $first_stages $balance_limit] traced balance
 set stitched [tcl::mathop::+ {*}[lmap {index entry} $traced {llength [lindex $entry 1]}]]
+set spare_flops [llength [lmap inst [$block getInsts] {
+    expr {[is_spare [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -696,6 +711,7 @@ foreach domain $domains {
 }
 puts $report ""
 puts $report [format "%-48s %10d" "scan flops stitched" $stitched]
+puts $report [format "%-48s %10d" "spare flops, in no chain" $spare_flops]
 puts $report [format "%-48s %10d" "synchronizer first stages, none at a chain end" [llength $first_stages]]
 puts $report [format "%-48s %10d" "tie cells removed" $removed]
 puts $report [format "%-48s %10.1f um" "scan wire, pins and flop centres" $wire_total]
@@ -729,9 +745,9 @@ close $json
 
 puts [exec cat $report_dir/scan_chains.rpt]
 set lengths [lmap {index entry} $traced {llength [lindex $entry 1]}]
-puts [format "scan chains: %d (%s), %d flops, %d to %d long, %.0f um of scan wire" $chain_count \
-    [join [lmap domain $domains {format "%d %s" [lindex [dict get $balance $domain] 0] $domain}] ", "] \
-    $stitched [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $wire_total]
+puts [format "scan chains: %d (%s), %d flops, %d to %d long, %.0f um of scan wire, %d spare flops in no chain" \
+    $chain_count [join [lmap domain $domains {format "%d %s" [lindex [dict get $balance $domain] 0] $domain}] ", "] \
+    $stitched [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $wire_total $spare_flops]
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -140,6 +140,27 @@ reconnect [scan_input $name] [output_of [lindex $chain end]]
 reconnect [port "scan_out\[$index\]"] [output_of $name]
 expect_failure "chain ending on a synchronizer first stage" "*first stage*at an end*"
 
+# A spare flop put between two flops of a chain. Its tie net is dont_touch,
+# which odb enforces on disconnect too, so the flag is lifted meanwhile.
+set spares [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[is_spare [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]]
+if {![llength $spares]} {
+    puts "MISS spare flop in a chain: no spare flops in the database"
+    incr misses
+} else {
+    set spare [lindex $spares 0]
+    set tie [[scan_input $spare] getNet]
+    $tie setDoNotTouch 0
+    set link [odb::dbNet_create $block selftest_spare_link]
+    reconnect [[$block findInst $spare] findITerm QN] $link
+    reconnect [scan_input $spare] [output_of [lindex $second_chain 20]]
+    reconnect [scan_input [lindex $second_chain 21]] $link
+    expect_failure "spare flop in a chain" "*holds the spare flop*"
+    $tie setDoNotTouch 1
+    odb::dbNet_destroy $link
+}
+
 check_chains $chain_count $clock_of $first_stages $limit
 puts "restored database: all checks pass"
 
