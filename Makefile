@@ -7,7 +7,7 @@
 .PHONY: help
 help:
 	@echo "flow:   platform synth floorplan pdn scan place stitch cts grt route final check-floorplan"
-	@echo "        check-floorplan-selftest check-gds-layers-selftest flow-times"
+	@echo "        check-floorplan-selftest check-gds-layers-selftest check-spares check-spares-selftest flow-times"
 	@echo "        (RUN=$(RUN) THREADS=$(THREADS))"
 
 # ----------------------------------------------------------------------------

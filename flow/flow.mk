@@ -288,6 +288,31 @@ check-gds-layers-selftest:
 	@echo "check_gds_layers refused the M8 shape as it should"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+ODB ?= $(FLOW_DIR)/final.odb
+
+.PHONY: check-spares check-spares-selftest
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	RUN_DIR=$(CHECK_DIR) SPARE_DB=$(ODB) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_spares.tcl \
+	    > $(CHECK_DIR)/check_spares.log 2>&1 || { grep -E '^(  |PASS|FAIL)' $(CHECK_DIR)/check_spares.log; \
+	    tail -3 $(CHECK_DIR)/check_spares.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(CHECK_DIR)/check_spares.log
+	@grep -q '^PASS check_spares:' $(CHECK_DIR)/check_spares.log
+
+# A gate in the keep-out or not dont_touch, an input on another group's
+# tie, an output in use, a spare flop in a chain or off the trees, a group
+# short of a cell and a deleted group must each fail their check.
+check-spares-selftest:
+	@mkdir -p $(CHECK_DIR)
+	RUN_DIR=$(CHECK_DIR) CASE_DB=$(ODB) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    tests/cases/spare_checks_selftest.tcl > $(CHECK_DIR)/spare_checks.log 2>&1 \
+	    || { grep -E '^(MISS|CAUGHT|spare checks)' $(CHECK_DIR)/spare_checks.log; tail -3 $(CHECK_DIR)/spare_checks.log; exit 1; }
+	@grep -E '^(MISS|CAUGHT|clean|spare checks)' $(CHECK_DIR)/spare_checks.log
+
+# ----------------------------------------------------------------------------
 # Self-tests of the scan checks
 # ----------------------------------------------------------------------------
 

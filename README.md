@@ -271,6 +271,7 @@ block. `make model` also needs Debian's `rumur`.
 | `make signoff` | release 1.1's flow to GDS in build/flow/signoff, then, beside its checks (the M8/M9 check, the whole `signoff` run, the layout report with the clock tree's levels, the hold buffer table, the hand-off views, the four-state run and the scan shift simulation), release 1.2's ECO, followed by the same checks on it, outside CI |
 | `signoff run signoff/kirton_rce.toml -D run=name` | `signoff` on another run's folder |
 | `make scan-shift RUN=name` | shift simulation through all 16 chains of a stitched netlist |
+| `make check-spares ODB=file` | spare groups of a placed or routed database (default: the run's final.odb): every logic cell within 25 um of a group, none in the keep-out or a macro, each group complete, gates dont_touch, inputs on their own group's ties, outputs free, flops in no chain and on a clock tree; `make check-spares-selftest ODB=file` feeds it bad groups |
 | `make xprop`, `make gate-reset RUN=name` | four-state reset run of the RTL; netlist reset runs from known start states |
 | `make model` | the Murphi protocol models, outside CI |
 | `make eco-sources`, `make eco-model`, `make eco-bench` | release 1.2: the patches applied to a copy in build/eco/src, the patched model's tests, the patched testbench through `signoff` |
