@@ -31,7 +31,8 @@ HANDOFF_VIEWS := database:$(DESIGN_NAME).odb def:$(DESIGN_NAME).def gds:$(DESIGN
                  $(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner):$(DESIGN_NAME)_$(corner).lib) \
                  netlist_physical:$(DESIGN_NAME)_physical.v netlist_logical:$(DESIGN_NAME)_logical.v \
                  $(foreach corner,$(HANDOFF_CORNERS),spef_$(corner):$(DESIGN_NAME)_$(corner).spef) \
-                 $(foreach mode,$(HANDOFF_MODES),sdc_$(mode):$(DESIGN_NAME)_$(mode).sdc)
+                 $(foreach mode,$(HANDOFF_MODES),sdc_$(mode):$(DESIGN_NAME)_$(mode).sdc) \
+                 spares:$(DESIGN_NAME)_spares.csv
 
 handoff_file  = $(HANDOFF_DIR)/$(word 2,$(subst :, ,$(filter $(1):%,$(HANDOFF_VIEWS))))
 HANDOFF_PASSES := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECKS)/$(firstword $(subst :, ,$(view))).pass)
@@ -195,6 +196,19 @@ $(HANDOFF_CHECKS)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc constraints/ki
 	    --ports $(HANDOFF_WORK)/ports.txt)
 
 # ----------------------------------------------------------------------------
+# Spare-cell map
+# ----------------------------------------------------------------------------
+
+$(call handoff_file,spares) $(HANDOFF_WORK)/spares.txt &: $(HANDOFF_DB) flow/handoff_spares.tcl
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPARES=$(call handoff_file,spares) HANDOFF_SPARE_SUMMARY=$(HANDOFF_WORK)/spares.txt \
+	    $(call HANDOFF_SESSION,spares,flow/handoff_spares.tcl)
+
+$(HANDOFF_CHECKS)/spares.pass: $(call handoff_file,spares) scripts/check_handoff_spares.tcl
+	$(call handoff_check,spares,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPARES=$< \
+	    $(OPENROAD) -exit -no_init -threads 1 scripts/check_handoff_spares.tcl)
+
+# ----------------------------------------------------------------------------
 # README of the views
 # ----------------------------------------------------------------------------
 
@@ -214,6 +228,7 @@ MANIFEST.txt gives each file's size and the result of its check.
   $(DESIGN_NAME)_physical.v         every instance, fill, decap and tap cells included, with supply pins
   $(DESIGN_NAME)_logical.v          no fill, decap or tap cells and no supply pins
   $(DESIGN_NAME)_func|shift.sdc     each mode's constraints with propagated clocks
+  $(DESIGN_NAME)_spares.csv         spare-cell map: instance, cell, x_um, y_um, group
 
 2 Abstract
 
@@ -253,9 +268,25 @@ At SS on run m4, the input driving cells counted into the arcs moved them
 by 4 to 60 ps and the port load counted twice by 10 to 14 ps. The
 constraints' derate adds 5% (23 ps on a 460 ps arc), and another corner's
 libraries move the arcs by about 200 ps.
+
+5 Spare cells
+
+The block holds $(word 2,$(HANDOFF_SPARE_FIGURES)) spare cells in $(word 1,$(HANDOFF_SPARE_FIGURES)) groups, $(word 3,$(HANDOFF_SPARE_FIGURES)) um2 of cell
+area, for metal-only changes. Each group has two NAND2x1, two NOR2x1, two
+INVx1, one AND2x2, OR2x2, AOI21x1, OAI21x1, XOR2x1 and BUFx4f, all RVT and
+dont_touch, and two scan flops of the design's master. The flops are on
+the clk_fabric tree where clk_fabric registers make up at least
+$(SPARE_FABRIC_SHARE) of the registers within $(SPARE_REACH) um of the group, and on
+the clk_core tree elsewhere; they are in no scan chain. Every input is tied
+low by a TIELO of the group, at most $(TIE_FANOUT) pins a tie, and the
+group's TIEHI drives nothing. The outputs are unconnected. The map gives
+each cell's lower-left corner as placed, in um. A change that reconnects a
+spare must first lift the dont_touch of the cell and of its tie net.
 endef
 
-$(HANDOFF_DIR)/README.txt: flow/handoff.mk flow/config.mk
+HANDOFF_SPARE_FIGURES = $(file <$(HANDOFF_WORK)/spares.txt)
+
+$(HANDOFF_DIR)/README.txt: flow/handoff.mk flow/config.mk $(HANDOFF_WORK)/spares.txt
 	@mkdir -p $(@D)
 	$(file >$@,$(HANDOFF_README))
 
@@ -286,6 +317,9 @@ handoff-selftest: $(HANDOFF_PASSES) check-gds-layers-selftest
 	@$(call handoff_refuses,netlist,HANDOFF_NETLIST=$(HANDOFF_SELF)/unknown.v HANDOFF_KIND=logical \
 	    HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt RUN_DIR=$(HANDOFF_SELF) \
 	    $(OPENROAD) -exit -no_init -threads 1 scripts/check_handoff_netlist.tcl,check_handoff_netlist: FAIL,a cell that no library holds)
+	@awk -F, -v OFS=, 'NR == 2 { $$3 = sprintf("%.3f", $$3 + 1) } 1' $(call handoff_file,spares) > $(HANDOFF_SELF)/moved.csv
+	@$(call handoff_refuses,spares,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPARES=$(HANDOFF_SELF)/moved.csv \
+	    $(OPENROAD) -exit -no_init -threads 1 scripts/check_handoff_spares.tcl,check_handoff_spares: FAIL,a spare 1 um off its place)
 	@grep -v '^set_propagated_clock' $(call handoff_file,sdc_func) > $(HANDOFF_SELF)/ideal.sdc
 	@$(call handoff_refuses,sdc,$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SELF)/ideal.sdc \
 	    --mode-sdc constraints/kirton_rce_func.sdc --ports $(HANDOFF_WORK)/ports.txt,is not propagated,ideal clocks)

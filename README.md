@@ -267,7 +267,7 @@ block. `make model` also needs Debian's `rumur`.
 | `bash .ci/run` | the landing test: installs what it uses and runs `make ci` |
 | `make ci` | lock, reference model tests, GDS layer check self-test, testbench and mutants through `signoff`, release 1.2's patched model tests and testbench, flow through placement, floorplan check, `signoff --early`, scan stitching with its self-test, four-state check self-test |
 | `make final RUN=name` | synthesis to GDS into build/flow/name, each stage redone only when its inputs change |
-| `make handoff RUN=name` | hand-off views of a routed run into build/handoff/name (database, DEF, GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists with and without fill, decap and tap cells, SDC by mode), each checked and listed in MANIFEST.txt; `make handoff-selftest` feeds each check a bad view |
+| `make handoff RUN=name` | hand-off views of a routed run into build/handoff/name (database, DEF, GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists with and without fill, decap and tap cells, SDC by mode, spare-cell map), each checked and listed in MANIFEST.txt; `make handoff-selftest` feeds each check a bad view |
 | `make signoff` | release 1.1's flow to GDS in build/flow/signoff, then, beside its checks (the M8/M9 check, the whole `signoff` run, the layout report with the clock tree's levels, the hold buffer table, the hand-off views, the four-state run and the scan shift simulation), release 1.2's ECO, followed by the same checks on it, outside CI |
 | `signoff run signoff/kirton_rce.toml -D run=name` | `signoff` on another run's folder |
 | `make scan-shift RUN=name` | shift simulation through all 16 chains of a stitched netlist |
