@@ -50,7 +50,7 @@ KEY_synth     = $(PLATFORM_OUT)/MANIFEST $(FLOW_RTL_FILES) $(FLOW_SDC)
 KEY_floorplan = $(FLOW_DIR)/synth.key flow/common.tcl flow/floorplan.tcl $(FLOW_SDC)
 KEY_pdn       = $(FLOW_DIR)/floorplan.key flow/common.tcl flow/pdn.tcl
 KEY_scan      = $(FLOW_DIR)/pdn.key flow/common.tcl flow/scan.tcl
-KEY_place     = $(FLOW_DIR)/scan.key flow/common.tcl flow/place.tcl flow/mirror.tcl
+KEY_place     = $(FLOW_DIR)/scan.key flow/common.tcl flow/place.tcl flow/spares.tcl flow/mirror.tcl
 KEY_stitch    = $(FLOW_DIR)/place.key flow/common.tcl flow/stitch.tcl flow/clone_gates.tcl
 KEY_cts       = $(FLOW_DIR)/stitch.key flow/common.tcl flow/corners.tcl flow/cts.tcl flow/core_tree.tcl flow/mirror.tcl
 KEY_grt       = $(FLOW_DIR)/cts.key flow/common.tcl flow/corners.tcl flow/grt.tcl
@@ -67,7 +67,8 @@ VARS_floorplan = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT CORE_MARGIN DIE_WIDTH DI
 VARS_pdn       = $(sort $(filter PDN_% RING_% FEED_%,$(.VARIABLES)))
 VARS_scan      = TIE_FANOUT
 VARS_place     = PLACE_DENSITY PLACE_ROUTABILITY PLACE_PAD DETAIL_PAD POWER_DENSITY IR_LIMIT_PCT MACRO_POWER \
-                 SUPPLY_VOLTAGE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_FREE_PORTS
+                 SUPPLY_VOLTAGE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_FREE_PORTS \
+                 SPARE_PITCH SPARE_RADIUS SPARE_REACH SPARE_KEEPOUT_CLEARANCE SPARE_FABRIC_SHARE TIE_FANOUT
 VARS_stitch    = SCAN_CHAINS SCAN_PORT_BUFFER SCAN_ORDER CORE_TREE_CLOCK CORE_CLONE_SPAN CORE_CLONE_SINKS CORE_CLONE_KEEP \
                  CTS_WIRE_LAYER CORE_KEEPOUT_CLEARANCE DETAIL_PAD
 VARS_cts       = $(sort $(filter CORE_%,$(.VARIABLES))) FLOW_LAYER_RC CLOCK_LEAF_SLEW CLOCK_SPLIT_ROUNDS MACRO_CLOCK_PINS CLOCK_TAP_CELL CLOCK_TAP_OFFSET CTS_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
@@ -297,6 +298,31 @@ check-gds-layers-selftest:
 	@echo "check_gds_layers refused the M8 shape as it should"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+ODB ?= $(FLOW_DIR)/final.odb
+
+.PHONY: check-spares check-spares-selftest
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	RUN_DIR=$(CHECK_DIR) SPARE_DB=$(ODB) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_spares.tcl \
+	    > $(CHECK_DIR)/check_spares.log 2>&1 || { grep -E '^(  |PASS|FAIL)' $(CHECK_DIR)/check_spares.log; \
+	    tail -3 $(CHECK_DIR)/check_spares.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(CHECK_DIR)/check_spares.log
+	@grep -q '^PASS check_spares:' $(CHECK_DIR)/check_spares.log
+
+# A gate in the keep-out or not dont_touch, an input on another group's
+# tie, an output in use, a spare flop in a chain or off the trees, a group
+# short of a cell and a deleted group must each fail their check.
+check-spares-selftest:
+	@mkdir -p $(CHECK_DIR)
+	RUN_DIR=$(CHECK_DIR) CASE_DB=$(ODB) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    tests/cases/spare_checks_selftest.tcl > $(CHECK_DIR)/spare_checks.log 2>&1 \
+	    || { grep -E '^(MISS|CAUGHT|spare checks)' $(CHECK_DIR)/spare_checks.log; tail -3 $(CHECK_DIR)/spare_checks.log; exit 1; }
+	@grep -E '^(MISS|CAUGHT|clean|spare checks)' $(CHECK_DIR)/spare_checks.log
+
+# ----------------------------------------------------------------------------
 # Self-tests of the scan checks
 # ----------------------------------------------------------------------------
 
@@ -308,8 +334,9 @@ scan-shift-selftest: $(FLOW_DIR)/6_stitch.v $(FLOW_DIR)/scan_chains.json
 	$(PYTHON) tests/scan/scan_shift_selftest.py --netlist $(FLOW_DIR)/6_stitch.v \
 	    --chains $(FLOW_DIR)/scan_chains.json --work $(CHECK_DIR)/scan_shift
 
-# An unstitched flop, a chain on two clocks, unbalanced chains and a chain
-# ending on a synchronizer first stage must each stop the stitch stage.
+# An unstitched flop, a chain on two clocks, unbalanced chains, a chain
+# ending on a synchronizer first stage and a spare flop in a chain must
+# each stop the stitch stage.
 stitch-checks-selftest: $(FLOW_DIR)/6_stitch.odb
 	@mkdir -p $(CHECK_DIR)
 	RUN_DIR=$(CHECK_DIR) CASE_DB=$(FLOW_DIR)/6_stitch.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
