@@ -128,6 +128,34 @@ proc block_macros {} {
 }
 
 # Instances and rows give a box, the die and core areas a rectangle
+# The clock port at the root of a clock pin's tree, through buffers and
+# clock gates; empty for a pin that no port drives
+proc clock_root_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set net "NULL"
+        foreach other [$driver getITerms] {
+            if {[$other isInputSignal] && [[$other getMTerm] getName] in {A CLK}} {
+                set net [$other getNet]
+            }
+        }
+    }
+    return ""
+}
+
 proc box_of {object} {
     if {[catch {$object getBBox} box]} {
         set box $object

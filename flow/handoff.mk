@@ -199,13 +199,13 @@ $(HANDOFF_CHECKS)/sdc_%.pass: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc constraints/ki
 # Spare-cell map
 # ----------------------------------------------------------------------------
 
-$(call handoff_file,spares) $(HANDOFF_WORK)/spares.txt &: $(HANDOFF_DB) flow/handoff_spares.tcl
+$(call handoff_file,spares) $(HANDOFF_WORK)/spares.txt &: $(HANDOFF_DB) flow/handoff_spares.tcl flow/common.tcl
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPARES=$(call handoff_file,spares) HANDOFF_SPARE_SUMMARY=$(HANDOFF_WORK)/spares.txt \
 	    $(call HANDOFF_SESSION,spares,flow/handoff_spares.tcl)
 
-$(HANDOFF_CHECKS)/spares.pass: $(call handoff_file,spares) scripts/check_handoff_spares.tcl
-	$(call handoff_check,spares,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPARES=$< \
+$(HANDOFF_CHECKS)/spares.pass: $(call handoff_file,spares) scripts/check_handoff_spares.tcl flow/common.tcl
+	$(call handoff_check,spares,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPARES=$< RUN_DIR=$(HANDOFF_DIR) \
 	    $(OPENROAD) -exit -no_init -threads 1 scripts/check_handoff_spares.tcl)
 
 # ----------------------------------------------------------------------------
@@ -228,7 +228,7 @@ MANIFEST.txt gives each file's size and the result of its check.
   $(DESIGN_NAME)_physical.v         every instance, fill, decap and tap cells included, with supply pins
   $(DESIGN_NAME)_logical.v          no fill, decap or tap cells and no supply pins
   $(DESIGN_NAME)_func|shift.sdc     each mode's constraints with propagated clocks
-  $(DESIGN_NAME)_spares.csv         spare-cell map: instance, cell, x_um, y_um, group
+  $(DESIGN_NAME)_spares.csv         spare-cell map: instance, cell, x_um, y_um, group, clock
 
 2 Abstract
 
@@ -318,7 +318,7 @@ handoff-selftest: $(HANDOFF_PASSES) check-gds-layers-selftest
 	    HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt RUN_DIR=$(HANDOFF_SELF) \
 	    $(OPENROAD) -exit -no_init -threads 1 scripts/check_handoff_netlist.tcl,check_handoff_netlist: FAIL,a cell that no library holds)
 	@awk -F, -v OFS=, 'NR == 2 { $$3 = sprintf("%.3f", $$3 + 1) } 1' $(call handoff_file,spares) > $(HANDOFF_SELF)/moved.csv
-	@$(call handoff_refuses,spares,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPARES=$(HANDOFF_SELF)/moved.csv \
+	@$(call handoff_refuses,spares,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPARES=$(HANDOFF_SELF)/moved.csv RUN_DIR=$(HANDOFF_SELF) \
 	    $(OPENROAD) -exit -no_init -threads 1 scripts/check_handoff_spares.tcl,check_handoff_spares: FAIL,a spare 1 um off its place)
 	@grep -v '^set_propagated_clock' $(call handoff_file,sdc_func) > $(HANDOFF_SELF)/ideal.sdc
 	@$(call handoff_refuses,sdc,$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SELF)/ideal.sdc \

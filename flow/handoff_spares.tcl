@@ -2,6 +2,8 @@
 # handoff_spares.tcl  Spare-cell map of the routed block
 # ============================================================================
 
+source [file join [file dirname [info script]] common.tcl]
+
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
@@ -14,7 +16,11 @@ foreach inst [$block getInsts] {
     }
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
-    lappend rows [list $group [$inst getName] [$master getName] [expr {$x / $scale}] [expr {$y / $scale}]]
+    set clock [expr {[$inst findITerm CLK] eq "NULL" ? "-" : [clock_root_port [$inst findITerm CLK]]}]
+    if {$clock eq ""} {
+        utl::error FLW 102 "spare flop [$inst getName] is on no clock tree"
+    }
+    lappend rows [list $group [$inst getName] [$master getName] [expr {$x / $scale}] [expr {$y / $scale}] $clock]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / $scale / $scale}]
 }
 if {![llength $rows]} {
@@ -23,10 +29,10 @@ if {![llength $rows]} {
 set rows [lsort -integer -index 0 [lsort -dictionary -index 1 $rows]]
 
 set channel [open $::env(HANDOFF_SPARES) w]
-puts $channel "instance,cell,x_um,y_um,group"
+puts $channel "instance,cell,x_um,y_um,group,clock"
 foreach row $rows {
-    lassign $row group name cell x y
-    puts $channel [format "%s,%s,%.3f,%.3f,%d" $name $cell $x $y $group]
+    lassign $row group name cell x y clock
+    puts $channel [format "%s,%s,%.3f,%.3f,%d,%s" $name $cell $x $y $group $clock]
 }
 close $channel
 

@@ -37,5 +37,8 @@ signoff-checks:
 	$(call signoff_part,hold-table,ODB=$(SIGNOFF_FLOW)/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	    OUT=$(SIGNOFF_FLOW)/reports/hold_table.txt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/hold_table.tcl,hold buffers by class in $(SIGNOFF_FLOW)/reports/hold_table.txt)
 	$(call signoff_part,handoff,$(SIGNOFF_MAKE) handoff,views and their checks in build/handoff/$(SIGNOFF_RUN))
+	$(call signoff_part,abstract,$(SIGNOFF_MAKE) compare-abstract,abstract SIZE and pins against release 1.1)
+	$(call signoff_part,spares,$(SIGNOFF_MAKE) check-spares ODB=$(SIGNOFF_FLOW)/final.odb,spare groups of the routed block)
+	$(call signoff_part,checksums,$(SIGNOFF_MAKE) stage-checksums,checksum of each stage in $(SIGNOFF_FLOW)/checksums.txt)
 	$(call signoff_part,xprop,$(SIGNOFF_MAKE) xprop,four-state run after reset)
 	$(call signoff_part,scan-shift,$(SIGNOFF_MAKE) scan-shift,shift through every chain)

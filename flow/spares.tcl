@@ -174,6 +174,19 @@ foreach inst [$block getInsts] {
     }
     lappend logic [list [$inst getName] {*}[centre_of_box [box_of $inst]]]
 }
+
+# The tree stage puts a clock tap and its delay buffers beside each SRAM
+# clock pin, at the top of the cache channels among others, so those
+# places are covered as if a cell stood there.
+foreach inst [block_macros] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $::env(MACRO_CLOCK_PINS)} {
+            lassign [box_of $iterm] x0 y0 x1 y1
+            lappend logic [list "[$inst getName]/[[$iterm getMTerm] getName]" \
+                               [expr {$x0 - [um $::env(CLOCK_TAP_OFFSET)]}] [expr {($y0 + $y1) / 2}]]
+        }
+    }
+}
 set logic [lsort -integer -index 1 [lsort -integer -index 2 [lsort -dictionary -index 0 $logic]]]
 
 # The first uncovered cell in a sweep from west to east takes a group at

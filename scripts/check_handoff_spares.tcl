@@ -6,6 +6,8 @@ if {![file exists $::env(HANDOFF_DB)] || ![file exists $::env(HANDOFF_SPARES)]} 
     puts "check_handoff_spares: FAIL missing $::env(HANDOFF_DB) or $::env(HANDOFF_SPARES)"
     exit 1
 }
+source [file join [file dirname [info script]] .. flow common.tcl]
+
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
@@ -14,7 +16,8 @@ set expected [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
         lassign [$inst getLocation] x y
-        dict set expected [$inst getName] [list [[$inst getMaster] getName] [expr {$x / $scale}] [expr {$y / $scale}] $group]
+        set clock [expr {[$inst findITerm CLK] eq "NULL" ? "-" : [clock_root_port [$inst findITerm CLK]]}]
+        dict set expected [$inst getName] [list [[$inst getMaster] getName] [expr {$x / $scale}] [expr {$y / $scale}] $group $clock]
     }
 }
 
@@ -22,7 +25,7 @@ set problems {}
 set channel [open $::env(HANDOFF_SPARES)]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
-if {[lindex $lines 0] ne "instance,cell,x_um,y_um,group"} {
+if {[lindex $lines 0] ne "instance,cell,x_um,y_um,group,clock"} {
     lappend problems "header is '[lindex $lines 0]'"
 }
 set seen [dict create]
@@ -30,8 +33,8 @@ set number 1
 foreach line [lrange $lines 1 end] {
     incr number
     set fields [split $line ,]
-    lassign $fields name cell x y group
-    if {[llength $fields] != 5 || ![string is double -strict $x] || ![string is double -strict $y]
+    lassign $fields name cell x y group clock
+    if {[llength $fields] != 6 || ![string is double -strict $x] || ![string is double -strict $y]
             || ![string is integer -strict $group]} {
         lappend problems "line $number does not parse: $line"
         continue
@@ -45,9 +48,10 @@ foreach line [lrange $lines 1 end] {
         lappend problems "line $number: $name is no spare cell of the database"
         continue
     }
-    lassign [dict get $expected $name] db_cell db_x db_y db_group
-    if {$cell ne $db_cell || abs($x - $db_x) > 0.0005 || abs($y - $db_y) > 0.0005 || $group != $db_group} {
-        lappend problems "line $number: $line, database $db_cell at $db_x $db_y in group $db_group"
+    lassign [dict get $expected $name] db_cell db_x db_y db_group db_clock
+    if {$cell ne $db_cell || abs($x - $db_x) > 0.0005 || abs($y - $db_y) > 0.0005 || $group != $db_group
+            || $clock ne $db_clock || $clock eq ""} {
+        lappend problems "line $number: $line, database $db_cell at $db_x $db_y in group $db_group on '$db_clock'"
     }
 }
 foreach name [lsort -dictionary [dict keys $expected]] {

@@ -43,6 +43,8 @@ step checksums      make stage-checksums-selftest RUN=ci
 # Scan chains on the placed database, and the checks that guard them
 step stitch         make stitch THREADS="$THREADS" RUN=ci
 step stitch-checks  make stitch-checks-selftest RUN=ci
+step spares         make check-spares RUN=ci ODB=build/flow/ci/6_stitch.odb
+step spares-self    make check-spares-selftest RUN=ci ODB=build/flow/ci/6_stitch.odb
 step xprop-selftest make xprop-selftest
 
 echo "ci: $passed passed, $failed failed"
