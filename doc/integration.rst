@@ -360,3 +360,43 @@ release 2.0 has its own sign-off run.
   domain and none to ``clk_core``. The ``clk_fabric`` chain (15) therefore
   holds 682 flip-flops, as in release 1.2. That is an even number, so its
   ``scan_out`` is not inverted.
+
+13 Spare cells
+==============
+
+From release 2.0 the block holds groups of spare cells for metal-only
+changes. The hand-off view ``kirton_rce_spares.csv`` lists every spare cell
+with its instance, cell, place in um (lower-left corner), group and, for
+the flip-flops, the clock port at the root of its tree. Every logic cell of
+the block lies within 25 um (x plus y) of a group's centre, and no group
+stands in the monitor's keep-out or in a macro's halo. Table 10 gives the
+cells of one group.
+
+.. table:: Table 10. Cells of one spare group
+
+   ======================  =====  ==============================================
+   Cell                    Count  Connections as delivered
+   ======================  =====  ==============================================
+   NAND2x1, NOR2x1         2, 2   inputs on the group's TIELO nets, output free
+   INVx1                   2      same
+   AND2x2, OR2x2           1, 1   same
+   AOI21x1, OAI21x1        1, 1   same
+   XOR2x1                  1      same
+   BUFx4f                  1      same
+   SDFHx1 (LVT)            2      ``CLK`` on a leaf of its domain's tree, ``D``,
+                                  ``SI`` and ``SE`` on a TIELO net of their own,
+                                  ``QN`` free, in no scan chain
+   TIELOx1, TIEHIx1        4, 1   ties of the group, each driving at most 8 pins
+   ======================  =====  ==============================================
+
+The gates and ties are RVT and ``dont_touch``, so that no repair step sizes
+or removes them. A metal-only change takes the group nearest to the logic
+that it alters. It disconnects each used input from its tie net and joins
+it to the new net, joins the output to its load, and routes those nets on
+M1 to M7 without moving any cell. A spare flip-flop is used from its ``D``
+input and ``QN`` output. Its clock is already a sink of the tree and is left
+alone, and ``SE`` and ``SI`` stay tied low, so the flop takes no part in
+scan and must be listed as a non-scan flop in the test record of that
+change. A flop is taken only where the map's clock column names the domain
+of the logic that it joins. The changed block is then judged like any ECO,
+with equiv against a synthesis of the changed RTL.
