@@ -34,10 +34,13 @@ and ``registers`` take with seeds 2 and 1.
 ----------
 
 Each group holds the cells of Table 1, named ``spare_<g>_<kind><n>``. The
-gates are RVT and ``dont_touch``. Their inputs are tied low by the group's
-own TIELO cell, except the flops' ``SE``, ``SI`` and ``D``, which share the
-same tie. The group has one TIEHI as well, for a change that needs a high
-input. Outputs are left unconnected.
+gates and ties are RVT and ``dont_touch``. The gates' 23 inputs are tied low
+by three TIELO cells of the group, and the flops' ``D``, ``SI`` and ``SE`` by
+a fourth, so that no tie drives more than ``TIE_FANOUT`` (8) pins. The group
+has one TIEHI as well, for a change that needs a high input. Outputs are
+left unconnected. The flops take the design's own scan flop,
+SDFHx1_ASAP7_75t_L, so that a used spare has the clock-to-output of its
+neighbours.
 
 .. table:: Table 1. Cells of one spare group
 
@@ -50,54 +53,81 @@ input. Outputs are left unconnected.
    AOI21x1, OAI21x1      1, 1   mux-like terms
    XOR2x1                1      parity, compare
    BUFx4f                1      a weak net's driver
-   SDFHx1 (the design's  2      a register; ``CLK`` on the domain's tree,
-   flop master)                 ``D``, ``SI`` and ``SE`` tied low
-   TIELOx1, TIEHIx1      1, 1   ties of the group
+   SDFHx1 (LVT)          2      a register; ``CLK`` on the domain's tree,
+                                ``D``, ``SI`` and ``SE`` tied low
+   TIELOx1, TIEHIx1      4, 1   ties of the group
    ====================  =====  =================================================
 
 3.2 Places
 ----------
 
-Groups stand on a diamond lattice, 40 um apart in x on rows 20 um apart,
-every second row offset by 20 um. Every point of the core then lies within
-20 um (x plus y) of a lattice point. A point inside a macro with its halo,
-or within 4 um of the monitor's keep-out, is dropped. After global placement
-every logic cell farther than 20 um from the kept points adds a group at the
-cell, until none is left, so that channels between macros get their groups
-where their logic is. The groups are placed at their points after global
-placement and legalized with every other cell by the detailed placer. A
-script fails the flow if any logic cell of the final layout lies more than
-25 um (x plus y) from a group's centre, or any spare cell is inside the
-keep-out.
+Groups start on a lattice of rows 20 um apart from the core's south-west
+corner, with points 40 um apart along a row and every second row offset by
+20 um. Every point of the core lies within 20 um (x plus y) of a lattice
+point. A point whose group would overlap a macro with its halo, or come
+within 4 um of the monitor's keep-out, is dropped. After global placement,
+the first logic cell in a sweep from west to east that lies more than 20 um
+from every group adds a group at the centre of the uncovered cells within
+20 um of it, until none is left. The place beside each SRAM clock pin where
+the tree stage puts its clock tap and delay buffers counts as a logic cell
+here, because those cells come later. The groups are placed at their points
+after global placement and legalized with every other cell by the detailed
+placer. ``make check-spares`` fails if any logic cell lies more than 25 um
+(x plus y) from a group's centre, if a spare cell lies in the keep-out or a
+macro, or if a group is incomplete or wired otherwise than above. It runs on
+the stitched database in CI and on the final database in ``make signoff``.
 
 3.3 Clocks and scan
 -------------------
 
-A group's flops join ``clk_fabric`` when most registers within 25 um of the
-group are ``clk_fabric`` registers, and ``clk_core`` otherwise. Their
-``CLK`` pins are connected to the domain's port net before the tree stage,
-so that the tree builder takes them as free registers. The flops are not
-``dont_touch``, because the tree builder must move their clock pins. They
-are in no scan chain. The stitch stage leaves ``spare_*`` out of its chains
-and of its check for unstitched flops, and its report gives their count.
+A group's flops join ``clk_fabric`` when ``clk_fabric`` registers make up at
+least a quarter of the registers within 25 um of the group, and ``clk_core``
+otherwise. The fabric's registers lie among ``clk_core`` logic in the south
+of the core and never make up half of a group's neighbours, so a majority
+rule gave no fabric spares. Their ``CLK`` pins are connected to the domain's
+port net before the tree stage, so that the tree builder takes them as free
+registers. The flops are not ``dont_touch``, because the tree builder must
+move their clock pins. They are in no scan chain. The stitch stage leaves
+``spare_*`` out of its chains and of its check for unstitched flops, and its
+report gives their count. The scan shift simulation leaves them out of its
+count of scan flops. The layout report counts spare cells apart and gives
+the spare flops' clock arrivals apart from the registers' skew and latency.
 
 3.4 Hand-off
 ------------
 
-The final stage writes the spare-cell map (instance, cell, x, y, group) as a
-hand-off view. The integration notes say how a metal-only change uses it.
+The hand-off writes the spare-cell map (instance, cell, x, y, group, and
+the clock port at the root of each flop's tree), and its check compares
+every row with the database. The integration notes say how a metal-only
+change uses it.
 
 4 Reproducible build
 ====================
 
 Release 1.1 did not rebuild exactly. From equal input the detailed placer's
 mirroring pass after the tree flipped 18,629, 18,630 and 18,631 cells in
-three builds. A script writes each stage's database as DEF, drops the date
-lines and writes one checksum a stage into the build, so that two builds
-can be compared stage by stage and the first difference named. Two builds
-of the new RTL at ``THREADS=8`` are compared this way, the stage and step
-that differ first are found, and the cause is removed in the flow. The
-comparison must also fail once on two builds that differ.
+three builds. ``make stage-checksums`` writes each stage's database as DEF,
+with a dump of what DEF leaves out (each instance's master, orientation,
+status and ``dont_touch``, each net's type, ``dont_touch`` and rule, and the
+global-route guides), and writes one checksum a stage and a part into the
+build. ``make compare-builds`` names the first stage and part where two
+builds differ. On release 1.2's two release runs, whose rebuilt release 1.1
+databases differed, it passed synthesis to stitch and named the tree stage's
+COMPONENTS.
+
+The mirroring pass (``optimize_mirroring``) visits nets in the order of an
+unordered map keyed by the nets' addresses, sorted by wire length with an
+unstable sort. After the tree stage's multi-threaded steps, the addresses of
+nets made in that session follow the threads' timing, and with them the
+order in which equal-length nets are visited and a few flips. The pass now
+runs in a session of its own on the saved database (``flow/mirror.tcl``),
+after placement and after the tree stage, where the memory layout follows
+the database alone. Each of those stages also saves its database before the
+pass (``5_place_legal.odb``, ``7_cts_repair.odb``), so that the checksums
+tell the pass from the rest of the stage. The cost is one session of about
+20 s at each place, and the pass gains the same 1.1% of wire length as
+before. ``THREADS`` is in every stage key, so a build at another thread
+count redoes every stage.
 
 5 The ``clk_core`` tree
 =======================
@@ -105,17 +135,27 @@ comparison must also fail once on two builds that differ.
 5.1 Cloned gates
 ----------------
 
-A clock gate whose registers lie nearer to more than one trunk end is split
-by the trunk end's tile: each tile that holds at least
-``CORE_CLONE_SINKS`` of its registers gets its own copy of the gate (same
-cell, ``ENA`` and ``SE`` on the same nets), placed at the centre of those
-registers and driven by that tile's trunk end. Registers of smaller parts
-stay with the nearest copy. The completion FIFO word gates (192 registers
-over 140 by 40 um) and the memory port queue gates (332 registers over 35 by
-110 um) are the main cases. Each copy then serves a group no wider than a
-tile, and its middle buffers lie within about 30 um of it. The enable net's
-fanout rises by the number of copies, and timing repair after the tree sees
-it.
+The stitch stage, before it forms the chains, copies each ``clk_core`` clock
+gate whose registers span more than 120 um (x plus y of their bounding box)
+once for each trunk-end tile that holds at least 24 of them (one full leaf).
+Each copy has the gate's cell, with ``CLK``, ``ENA`` and ``SE`` on the same
+nets, and stands at the centre of its registers. Registers of tiles with
+fewer follow the nearest copy. The tiles are those of the tree's sixteen
+trunk ends, found from the same sink centre as in the tree stage. Because
+the copies exist before stitching, the chains keep each copy's flops
+together, as they keep each gate's. At the tree stage each copy is placed
+at the centre of its registers and driven by its nearest trunk end like any
+gate.
+
+The completion FIFO word gates (192 registers over about 190 um) and the
+scheduler's record gate are copied, 45 copies in all. The memory port queue
+gates and the scheduler's allocation gate stay whole (``CORE_CLONE_KEEP``),
+because their enables bind. Copies of the queue gates took the enable paths
+from ``mem_wr_ready`` from +57.5 ps to +5.9 ps at SS at the tree stage (run
+d1 before that setting), and the allocation gate ends release 1.1's worst
+setup path, whose enable driver lies 69 um from the gate. At the tree stage
+on placement parasitics, the balance aim (latest register branch mean, with
+the 5% late derate) fell from 372.4 ps without copies to 353.4 ps with them.
 
 5.2 Balance on extracted parasitics
 -----------------------------------
