@@ -245,7 +245,8 @@ does not apply.
 | doc/integration.rst | chip integration notes: pins, feed points, keep-out, clocks, resets, scan, budgets, stack |
 | doc/ir_report.rst | static IR drop and power report for hand-off |
 | doc/design_review.rst | review findings with their fixes and covering runs |
-| doc/eco_coalescing.rst | release 1.2 ECO plan: function and physical |
+| doc/release_2_0.rst | release 2.0 plan: coalescing in the RTL, spare cells, the reproducible build, the second pass on the `clk_core` tree |
+| doc/eco_coalescing.rst | release 1.2 ECO plan: function and physical (its scripts and patches are at commit 7ee18da) |
 | doc/verification.rst | testbench plan, mutants and the project's own checks |
 | doc/protocol_models.rst | Murphi models of the redirect protocol |
 | doc/reference_model.rst | Python reference model |
@@ -265,19 +266,17 @@ block. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the landing test: installs what it uses and runs `make ci` |
-| `make ci` | lock, reference model tests, GDS layer check self-test, testbench and mutants through `signoff`, release 1.2's patched model tests and testbench, flow through placement, floorplan check, `signoff --early`, scan stitching with its self-test, four-state check self-test |
+| `make ci` | lock, reference model tests, GDS layer check self-test, testbench and mutants through `signoff`, flow through placement, floorplan check, `signoff --early`, stage checksum self-test, scan stitching with its self-test, spare cell check and its self-test, four-state check self-test |
 | `make final RUN=name` | synthesis to GDS into build/flow/name, each stage redone only when its inputs change |
 | `make handoff RUN=name` | hand-off views of a routed run into build/handoff/name (database, DEF, GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlists with and without fill, decap and tap cells, SDC by mode, spare-cell map), each checked and listed in MANIFEST.txt; `make handoff-selftest` feeds each check a bad view |
-| `make signoff` | release 1.1's flow to GDS in build/flow/signoff, then, beside its checks (the M8/M9 check, the whole `signoff` run, the layout report with the clock tree's levels, the hold buffer table, the hand-off views, the four-state run and the scan shift simulation), release 1.2's ECO, followed by the same checks on it, outside CI |
+| `make signoff` | the flow to GDS in build/flow/signoff, then its checks: the M8/M9 check, the whole `signoff` run, the layout report with the clock tree's levels, the hold buffer table, the hand-off views, the abstract against release 1.1, the spare cell check, the stage checksums, the four-state run and the scan shift simulation; outside CI |
 | `signoff run signoff/kirton_rce.toml -D run=name` | `signoff` on another run's folder |
 | `make scan-shift RUN=name` | shift simulation through all 16 chains of a stitched netlist |
+| `make stage-checksums RUN=name`, `make compare-builds BUILD_A=dir BUILD_B=dir` | a checksum of each stage's database (DEF by part, with instance and net flags and global-route guides) into the run folder; the first stage and part where two builds differ. `make stage-checksums-selftest` moves one macro and marks one `dont_touch` |
+| `make compare-abstract RUN=name` | the run's abstract LEF against release 1.1's (commit ed55767 built through the power grid into build/release_1_1): SIZE and every pin's attributes and shapes |
 | `make check-spares ODB=file` | spare groups of a placed or routed database (default: the run's final.odb): every logic cell within 25 um of a group, none in the keep-out or a macro, each group complete, gates dont_touch, inputs on their own group's ties, outputs free, flops in no chain and on a clock tree; `make check-spares-selftest ODB=file` feeds it bad groups |
 | `make xprop`, `make gate-reset RUN=name` | four-state reset run of the RTL; netlist reset runs from known start states |
 | `make model` | the Murphi protocol models, outside CI |
-| `make eco-sources`, `make eco-model`, `make eco-bench` | release 1.2: the patches applied to a copy in build/eco/src, the patched model's tests, the patched testbench through `signoff` |
-| `make eco-run` | release 1.2's ECO into build/flow/eco1, on release 1.1's database in build/flow/signoff |
-| `make eco-xprop`, `make eco-scan-shift` | four-state runs of the patched RTL and its synthesis; shift simulation of the ECO netlist |
-| `make eco-cone-equiv` | the own proof of the SECDED decoder's 273 registers between the ECO netlist and the patched synthesis, on their cones with ABC (scripts/cone_equiv.py), which stands in for `signoff`'s equiv on the 15 registers that it leaves undecided |
 | `tests/unit/run.sh MODULE` | one unit testbench |
 
 `build/` holds every generated file. It may be a link to a cache folder.
