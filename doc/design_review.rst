@@ -588,3 +588,160 @@ is that of the release.
      - low
      - No conflict found.
      - Frozen check.
+
+5 Release 2.0 plan
+==================
+
+The release 2.0 plan (*Kirton-RCE release 2.0 plan*) was reviewed before its
+first flow run, by a reader who had no part in it, against the requirements
+and the release 2.0 change request. The round worked release 1.1's placed,
+tree and routed databases, which share 2.0's floorplan: the lattice and its
+added groups on the real macros, a spare flop against the stitch, shift,
+logic, equiv and crossing checks, the copies of each wide gate against its
+enable, the balance against hold at FF on sign-off's parasitics, and the
+stage checksum against deliberate changes to a database. Its findings are
+listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
+(d1 with copied gates, d2 with copied gates and spares).
+
+.. list-table:: Table 4. Findings on the release 2.0 plan
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - The lattice's origin was not given, and 12 of 39 points fall in a
+       macro's halo or the keep-out ring, which leaves 9,265 logic cells
+       more than 20 um from a kept point. The group count and area were
+       derived nowhere.
+     - moderate
+     - The origin is the core's south-west corner. Groups are added at the
+       centre of the uncovered logic, and the placement stage reports
+       points kept, dropped and added (24, 18 and 33 in run d2, 57 groups
+       of 19 cells, 118.8 um2).
+     - Spare report of run d2; ``check-spares`` in CI.
+   * - V2
+     - Added groups ignored the 4 um ring round the keep-out, and two
+       landed 2.6 and 3.9 um from it.
+     - low
+     - An added group that falls in a macro's halo or the keep-out's ring
+       moves to the nearest free place that still covers its first cell,
+       and ``check-spares`` fails a spare cell inside the keep-out.
+     - ``check-spares`` and its selftest.
+   * - V3
+     - Cells that the tree stage adds beside the SRAM clock pins (taps and
+       delay buffers at the top of the cache channel) lay 25.2 to 28.6 um
+       from every group, and the coverage check would fail only after
+       routing.
+     - high
+     - Each SRAM clock pin's tap place counts as a logic cell when groups
+       are added, and ``check-spares`` runs on the final database in
+       ``make signoff``.
+     - ``check-spares`` on the release run's final database.
+   * - V4
+     - The shift simulation stops when the netlist holds more scan flops
+       than the chains list (12,469 against 12,365 with 52 groups).
+     - high
+     - ``spare_*`` flops are left out of that count.
+     - Shift simulation of a stitched netlist with 114 spare flops (16 of
+       16 chains) and of the release run.
+   * - V5
+     - The layout report counted spare cells into the cell total and spare
+       flops into the register skew and latency.
+     - moderate
+     - Spare cells are counted apart, and spare flops' arrivals are given
+       apart from the registers'.
+     - Layout report of the release run.
+   * - V6
+     - Spare flops on the free clock could each need a leaf of their own,
+       estimated at 0.15 to 0.3 mW against 0.05 mW.
+     - moderate
+     - No change to the plan. The spare flops join the free registers'
+       leaves (657 leaves in run d2 against 651 in d1). The power split
+       gives their share.
+     - Power figures of the release run.
+   * - V7
+     - The majority rule gave one fabric group where a neighbour had 364
+       fabric registers within 25 um, and the map had no clock column.
+     - low
+     - A group takes ``clk_fabric`` where fabric registers make up a
+       quarter of its neighbours (4 groups in run d2). The map gives each
+       flop's clock, traced to its port, and its check compares it.
+     - Spare map check; its selftest.
+   * - V8
+     - ``CORE_CLONE_SINKS`` had no value, and the gate count depends on it
+       (259, 188 or 146 gates at 12, 24 or 48).
+     - low
+     - 24 (one leaf), and copies only for gates whose registers span more
+       than 120 um. The stitch log lists each copied gate.
+     - Stitch log of run d2 (45 copies).
+   * - V9
+     - Copies of the allocation gate would take its enable up to 111 um
+       from the driver, on release 1.1's worst setup path (+57.5 ps).
+     - high
+     - The allocation gate and, after run d1 showed their enables from
+       ``mem_wr_ready`` falling to +5.9 ps, the memory port queue gates stay
+       whole.
+     - Tree stage of run d1 before and after; setup of the release run.
+   * - V10
+     - Copies made at the tree stage would split 313 shift pairs across
+       trunk ends, because the chains are stitched earlier.
+     - moderate
+     - Copies are made in the stitch stage before the chains are formed, so
+       each copy's flops stay together.
+     - Stitch stage of runs d1 and d2.
+   * - V11
+     - A balance that aims at the latest branch only adds delay, cannot
+       lower the insertion, and in a model moved the latest register from
+       371.8 to 373.9 ps.
+     - high
+     - See section 5.2 of the plan and the release record. The copies lower
+       the latest branch at the tree stage. The balance may never raise the
+       insertion.
+     - Balance report and layout report of the release run.
+   * - V12
+     - Delayed branches raise capture clocks at FF: 22 shift endpoints fell
+       under +5 ps in a model, and up to 168 data endpoints were at risk.
+     - high
+     - The balance delays a branch only where its capture endpoints hold at
+       FF by the delay plus a margin.
+     - Hold table of the release run.
+   * - V13
+     - Rerouting only the touched nets cannot hold, and the figures after
+       the balance are not the final ones.
+     - moderate
+     - Unchanged cells are locked around legalization, and the record takes
+       the layout report on the final database.
+     - Layout report of the release run.
+   * - V14
+     - A DEF checksum misses global-route guides and ``dont_touch``: both
+       changed on 8_grt.odb without changing the DEF's checksum.
+     - moderate
+     - The checksum adds a dump of instance and net flags and guides.
+     - ``stage-checksums-selftest`` (a moved macro, a ``dont_touch``).
+   * - V15
+     - One checksum a stage cannot name the step, and the tree stage runs
+       the mirroring pass among a dozen steps.
+     - moderate
+     - The mirroring pass runs in its own session, and the stages save
+       their database before it, so the checksums tell it apart.
+     - Runs d1 and d2 (equal through the tree stage), release builds.
+   * - V16
+     - ``THREADS`` was in no stage key, so a build at another thread count
+       reused stages.
+     - low
+     - ``THREADS`` is in every stage key.
+     - Key files of any run.
+   * - V17
+     - One TIELO tied 29 pins against the flow's limit of 8.
+     - low
+     - Four TIELO cells a group.
+     - ``check-spares``.
+   * - V18
+     - The plan gave the spare flops no threshold voltage.
+     - low
+     - SDFHx1_ASAP7_75t_L, the design's own flop.
+     - Spare report and map.

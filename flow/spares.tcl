@@ -217,6 +217,27 @@ while {[llength $uncovered]} {
     set y [expr {[tcl::mathop::+ {*}[lmap place $near {lindex $place 1}]] / [llength $near]}]
     set point [list [expr {min(max($x, $cx0 + $half_width), $cx1 - $half_width)}] \
                     [expr {min(max($y, $cy0 + $half_height), $cy1 - $half_height)}]]
+
+    # A point in a macro's halo or the keep-out's ring moves to the nearest
+    # free place, 1 um steps out, as long as it still covers the first cell
+    if {![spare_point_free $point]} {
+        set moved ""
+        for {set reach 1} {$reach <= $::env(SPARE_RADIUS) && $moved eq ""} {incr reach} {
+            for {set dx -$reach} {$dx <= $reach && $moved eq ""} {incr dx} {
+                foreach sign {-1 1} {
+                    set dy [expr {$sign * ($reach - abs($dx))}]
+                    set candidate [list [expr {[lindex $point 0] + [um $dx]}] [expr {[lindex $point 1] + [um $dy]}]]
+                    if {$moved eq "" && [spare_distance $candidate $first] <= $spare_radius
+                            && [spare_point_free $candidate]} {
+                        set moved $candidate
+                    }
+                }
+            }
+        }
+        if {$moved ne ""} {
+            set point $moved
+        }
+    }
     lappend points $point
     incr added
     set uncovered [lmap place [lrange $uncovered 1 end] {

@@ -283,7 +283,7 @@ foreach clock_name $clock_names {
         if {$clock_name ni $pin_clocks} {
             continue
         }
-        if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+        if {[string match spare_* [get_full_name $pin]]} {
             lappend spare_latencies [get_property $pin arrival_max_rise]
         } else {
             lappend latencies [get_property $pin arrival_max_rise]
