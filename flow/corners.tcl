@@ -1,5 +1,5 @@
 # ============================================================================
-# corners.tcl  Slow and fast timing views for the stages after placement
+# corners.tcl  Timing views and routed-block helpers after placement
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -96,3 +96,91 @@ proc report_slack_by_corner {channel} {
     puts $channel [format "  hold TNS, all corners  %12.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 }
 
+# ----------------------------------------------------------------------------
+# Wires the router cannot read back
+# ----------------------------------------------------------------------------
+
+# The detailed router splits its wires at the edges of its routing windows,
+# which lie on gcell lines. Where such a split point falls on a cell pin's
+# shape on a routing layer (the M2 bar of the SDFH flops' SE, SI and D
+# pins), a later run counts the pin in the window on the far side of the
+# line, finds none of its access points there and stops with DRT-1231,
+# whether or not the ECO touched the net. Those nets lose their wires and
+# are routed again on their own guides.
+proc block_point {inst x y} {
+    lassign [$inst getLocation] origin_x origin_y
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    switch [$inst getOrient] {
+        R0   { return [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
+        MX   { return [list [expr {$origin_x + $x}] [expr {$origin_y + $height - $y}]] }
+        MY   { return [list [expr {$origin_x + $width - $x}] [expr {$origin_y + $y}]] }
+        R180 { return [list [expr {$origin_x + $width - $x}] [expr {$origin_y + $height - $y}]] }
+    }
+    fail "[$inst getName] has the unexpected orientation [$inst getOrient]"
+}
+
+proc routing_pin_shapes {net first_level} {
+    set shapes {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getRoutingLevel] < $first_level} {
+                    continue
+                }
+                lassign [block_point $inst [$box xMin] [$box yMin]] x0 y0
+                lassign [block_point $inst [$box xMax] [$box yMax]] x1 y1
+                lappend shapes [list [$layer getName] [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                    [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $shapes
+}
+
+proc nets_split_on_pins {} {
+    set block [ord::get_db_block]
+    set lines [dict create]
+    foreach line [[$block getGCellGrid] getGridX] {
+        dict set lines x$line 1
+    }
+    foreach line [[$block getGCellGrid] getGridY] {
+        dict set lines y$line 1
+    }
+    set first_level [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set shapes [routing_pin_shapes $net $first_level]
+        if {![llength $shapes]} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            lassign [$decoder getPoint] x y
+            if {![dict exists $lines x$x] && ![dict exists $lines y$y]} {
+                continue
+            }
+            set layer [[$decoder getLayer] getName]
+            foreach shape $shapes {
+                lassign $shape shape_layer x0 y0 x1 y1 pin
+                if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    dict set found [$net getName] "$pin at ([microns $x], [microns $y])"
+                }
+            }
+        }
+    }
+    return $found
+}
