@@ -201,6 +201,21 @@ FILL_TYPES                   = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 
 export FILL_CELLS            ?= $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(addsuffix _ASAP7_75t_$(vt),$(FILL_TYPES)))
 
 # ----------------------------------------------------------------------------
+# Tree balance
+# ----------------------------------------------------------------------------
+
+# clk_core branches on the routed block's extraction at SS, in ps. Middle
+# buffers and leaves take the size of BALANCE_SIZES nearest the aim, for up
+# to BALANCE_ROUNDS rounds; a branch still more than BALANCE_TOLERANCE
+# early then takes up to BALANCE_PAD_LIMIT delay buffers (CORE_PAD_BUF) at
+# each middle or leaf input.
+export BALANCE_TOLERANCE     ?= 10
+export BALANCE_ROUNDS        ?= 3
+export BALANCE_PAD_LIMIT     ?= 2
+export BALANCE_SIZES         ?= BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
 

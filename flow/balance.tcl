@@ -1,0 +1,513 @@
+# ============================================================================
+# balance.tcl  clk_core branches balanced again on extracted parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_stage_corners 9_route.odb
+read_constraints_propagated
+
+set block [ord::get_db_block]
+
+# Parasitics come from a session of their own (extract.tcl), since
+# extraction drops the router's patches from the database in memory.
+read_spef -corner slow $run_dir/9_route.spef
+read_spef -corner fast $run_dir/9_route.spef
+
+# Hold at FF as the ECO that follows sees it, with scan_en free
+proc hold_endpoints_under {margin} {
+    set held [free_ports]
+    set paths [find_timing_paths -corner fast -path_delay min -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1]
+    hold_ports $held
+    return [llength $paths]
+}
+
+set report [open $report_dir/balance.rpt w]
+puts $report "Tree balance of $::env(RUN_NAME) on extracted parasitics"
+puts $report ""
+puts $report "Before (9_route.spef)"
+report_slack_by_corner $report
+puts $report [format "  FF hold endpoints under %s ps, scan_en free %8d" $::env(HOLD_MARGIN) \
+    [hold_endpoints_under $::env(HOLD_MARGIN)]]
+
+# Arrivals are read as the layout report reads them: SS, rising edge, late,
+# without the constraints' derates. They come back for the slack reports.
+unset_timing_derate
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# Each register and SRAM clock pin belongs to the gate-level cell above it
+# (clock gate, stand-in or SRAM tap), through its leaf and middle buffer
+set branch_pins [dict create]
+set branch_kind [dict create]
+set cell_branch [dict create]
+set mid_pins    [dict create]
+set leaf_pins   [dict create]
+set leaf_mid    [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    if {$::env(CORE_TREE_CLOCK) ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf ""
+    set mid ""
+    set branch ""
+    set inst [driver_of $iterm]
+    while {$inst ne "" && $branch eq ""} {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || [string match clkbuf_core_free_* $name]
+            || $master eq $::env(CLOCK_TAP_CELL)} {
+            set branch $name
+        } elseif {[string match clkbuf_core_leaf_* $name]} {
+            set leaf $name
+        } elseif {[string match clkbuf_core_mid_* $name]} {
+            set mid $name
+        }
+        set input [clock_input $inst]
+        if {$input eq ""} {
+            break
+        }
+        set inst [driver_of $input]
+    }
+    if {$branch eq ""} {
+        fail "no gate-level cell above [get_full_name $pin]"
+    }
+    dict lappend branch_pins $branch $pin
+    dict set branch_kind $branch [expr {[[[$iterm getInst] getMaster] isBlock] ? "sram" : "register"}]
+    if {$leaf ne ""} {
+        dict lappend leaf_pins $leaf $pin
+        dict set leaf_mid $leaf $mid
+        dict set cell_branch $leaf $branch
+    }
+    if {$mid ne ""} {
+        dict lappend mid_pins $mid $pin
+        dict set cell_branch $mid $branch
+    }
+}
+set mid_leaves [dict create]
+foreach leaf [lsort -dictionary [dict keys $leaf_mid]] {
+    dict lappend mid_leaves [dict get $leaf_mid $leaf] $leaf
+}
+set branches [lsort -dictionary [dict keys $branch_pins]]
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc worst_slew {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+}
+
+proc branch_means {} {
+    set means [dict create]
+    foreach branch $::branches {
+        dict set means $branch [mean_arrival [dict get $::branch_pins $branch]]
+    }
+    return $means
+}
+
+proc latest_register_mean {means} {
+    set latest 0.0
+    dict for {branch mean} $means {
+        if {[dict get $::branch_kind $branch] eq "register"} {
+            set latest [expr {max($latest, $mean)}]
+        }
+    }
+    return $latest
+}
+
+# Earliest and latest register, and the registers' mean less the SRAMs'
+proc tree_figures {} {
+    set registers {}
+    set srams {}
+    dict for {branch pins} $::branch_pins {
+        foreach pin $pins {
+            if {[dict get $::branch_kind $branch] eq "register"} {
+                lappend registers [get_property $pin arrival_max_rise]
+            } else {
+                lappend srams [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+    set low [tcl::mathfunc::min {*}$registers]
+    set high [tcl::mathfunc::max {*}$registers]
+    set offset [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - [tcl::mathop::+ {*}$srams] / [llength $srams]}]
+    return [list $low $high [expr {$high - $low}] $offset]
+}
+
+set means_before [branch_means]
+set figures_before [tree_figures]
+set aim_before [latest_register_mean $means_before]
+
+set tree_aim ""
+if {[file exists $run_dir/logs/7_cts.log]} {
+    regexp {core tree: \d+ delay buffers; rounds: [^\n]*?latest ([0-9.]+) ps} [exec cat $run_dir/logs/7_cts.log] -> tree_aim
+}
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+# A middle buffer or leaf takes the size of BALANCE_SIZES that brings the
+# mean of the pins below it nearest the aim, timed on the extracted wires.
+# The list is tried whole, because ASAP7's BUFx6f and BUFx4f drive faster
+# than its BUFx8. A size may raise their worst slew only up to
+# CLOCK_LEAF_SLEW.
+proc resize_nearest {name pins aim} {
+    set inst [$::block findInst $name]
+    set start [[$inst getMaster] getName]
+    if {$start ni $::env(BALANCE_SIZES)} {
+        return 0
+    }
+    set best $start
+    set best_miss [expr {abs([mean_arrival $pins] - $aim)}]
+    set slew_limit [expr {max($::env(CLOCK_LEAF_SLEW), [worst_slew $pins])}]
+    foreach size $::env(BALANCE_SIZES) {
+        if {$size eq $start} {
+            continue
+        }
+        replace_cell $name [lindex [get_lib_cells */$size] 0]
+        set miss [expr {abs([mean_arrival $pins] - $aim)}]
+        if {$miss < $best_miss && [worst_slew $pins] <= $slew_limit} {
+            set best $size
+            set best_miss $miss
+        }
+    }
+    replace_cell $name [lindex [get_lib_cells */$best] 0]
+    return [expr {$best ne $start}]
+}
+
+set original [dict create]
+foreach name [concat [dict keys $mid_pins] [dict keys $leaf_pins]] {
+    dict set original $name [[[$block findInst $name] getMaster] getName]
+}
+
+# Wires on pins that move or change are routed again at the end
+global_route -start_incremental
+
+# The aim is the latest register branch mean of each round. Sizes that
+# speed late middle buffers and leaves lower it.
+set tolerance $::env(BALANCE_TOLERANCE)
+set size_rounds {}
+for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
+    set aim [latest_register_mean [branch_means]]
+    set moved 0
+    foreach group [list $mid_pins $leaf_pins] {
+        foreach name [lsort -dictionary [dict keys $group]] {
+            set pins [dict get $group $name]
+            if {abs([mean_arrival $pins] - $aim) > $tolerance} {
+                incr moved [resize_nearest $name $pins $aim]
+            }
+        }
+    }
+    lappend size_rounds [format "%.1f ps, %d resized" $aim $moved]
+    if {!$moved} {
+        break
+    }
+}
+
+set resized {}
+set grown 0
+dict for {name master} $original {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne $master} {
+        lappend resized $name
+        if {[lsearch -exact $::env(BALANCE_SIZES) $now] > [lsearch -exact $::env(BALANCE_SIZES) $master]} {
+            incr grown
+        }
+    }
+}
+set resized [lsort -dictionary $resized]
+
+# ----------------------------------------------------------------------------
+# Delay buffers
+# ----------------------------------------------------------------------------
+
+# A new delay buffer is taken to add what the tree's own ones add now, on
+# the same parasitics.
+set pad_delays {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_core_pad_* [$inst getName]]} {
+        set name [$inst getName]
+        lappend pad_delays [expr {[get_property [sta::find_pin $name/Y] arrival_max_rise]
+                                  - [get_property [sta::find_pin $name/A] arrival_max_rise]}]
+    }
+}
+if {![llength $pad_delays]} {
+    fail "no delay buffers in the tree to measure"
+}
+set pad_step [lindex [lsort -real $pad_delays] [expr {[llength $pad_delays] / 2}]]
+
+# Delay buffers never take a pin past the latest register, so that the
+# insertion does not rise
+proc pads_for {pins aim} {
+    set deficit [expr {$aim - [mean_arrival $pins]}]
+    if {$deficit <= $::tolerance} {
+        return 0
+    }
+    set count [expr {min($::env(BALANCE_PAD_LIMIT), max(1, round($deficit / $::pad_step)))}]
+    set room [expr {$::insertion - [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]}]
+    return [expr {max(0, min($count, int(floor($room / $::pad_step))))}]
+}
+
+# Leaves of one middle buffer that all fall short share delay buffers at its
+# input. SRAM taps take theirs at the tap's clock input.
+set aim [latest_register_mean [branch_means]]
+set insertion [lindex [tree_figures] 1]
+set pad_plan {}
+set pads_above [dict create]
+foreach mid [lsort -dictionary [dict keys $mid_leaves]] {
+    set branch [dict get $cell_branch [lindex [dict get $mid_leaves $mid] 0]]
+    set counts [dict create]
+    foreach leaf [dict get $mid_leaves $mid] {
+        dict set counts $leaf [pads_for [dict get $leaf_pins $leaf] $aim]
+    }
+    set shared [tcl::mathfunc::min {*}[dict values $counts]]
+    if {$shared} {
+        lappend pad_plan $mid/A $shared $branch
+    }
+    foreach leaf [lsort -dictionary [dict keys $counts]] {
+        set count [expr {[dict get $counts $leaf] - $shared}]
+        if {$count} {
+            lappend pad_plan $leaf/A $count $branch
+        }
+        foreach pin [dict get $leaf_pins $leaf] {
+            dict set pads_above $pin [expr {$count + $shared}]
+        }
+    }
+}
+foreach branch $branches {
+    if {[dict get $branch_kind $branch] eq "sram"} {
+        set pins [dict get $branch_pins $branch]
+        set count [pads_for $pins [expr {$aim - $::env(CORE_SRAM_OFFSET)}]]
+        if {$count} {
+            lappend pad_plan $branch/A $count $branch
+            foreach pin $pins {
+                dict set pads_above $pin $count
+            }
+        }
+    }
+}
+
+# Expected branch means: arrivals after the sizes, plus the delay buffers
+set means_planned [dict create]
+foreach branch $branches {
+    set sum 0.0
+    foreach pin [dict get $branch_pins $branch] {
+        set above [expr {[dict exists $pads_above $pin] ? [dict get $pads_above $pin] : 0}]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise] + $above * $pad_step}]
+    }
+    dict set means_planned $branch [expr {$sum / [llength [dict get $branch_pins $branch]]}]
+}
+
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+
+set branch_pads [dict create]
+foreach {pin_name count branch} $pad_plan {
+    for {set i 0} {$i < $count} {incr i} {
+        set pin [sta::find_pin $pin_name]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set buffer [insert_buffer -buffer_cell $::env(CORE_PAD_BUF) -load_pins $pin \
+            -location [list $x $y] -buffer_name clkbuf_core_pad_balance]
+        [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+        dict incr branch_pads $branch
+    }
+}
+
+set inserted {}
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        lappend inserted $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Legalization and global route
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells may move. Their nets lose their wires.
+set changed [concat $inserted [lmap name $resized {$block findInst $name}]]
+set rerouted [dict create]
+if {[llength $changed]} {
+    set movable [dict create]
+    foreach inst $changed {
+        $inst setPlacementStatus PLACED
+        dict set movable [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set rerouted [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set split_nets [dict create]
+set route_seconds 0
+set markers 0
+set antenna_nets 0
+if {[llength $changed]} {
+    set split_nets [nets_split_on_pins]
+    dict for {name where} $split_nets {
+        puts "balance: routing $name again, its wire is split on $where"
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                       -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+    set drc_report $report_dir/balance_drc.rpt
+    file delete $drc_report
+    set start [clock seconds]
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITER) \
+                    -drc_report_iter_step 10 -verbose 1} message]} {
+        fail "detailed route of the balance stopped: $message"
+    }
+    set route_seconds [expr {[clock seconds] - $start}]
+    if {![file exists $drc_report]} {
+        fail "the router wrote no violation report"
+    }
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+    if {$markers} {
+        fail "the balance route left $markers violations, see $drc_report"
+    }
+
+    tee -variable antennas [list check_antennas -report_file $report_dir/balance_antennas.rpt]
+    if {![regexp {Found (\d+) net violations} $antennas -> antenna_nets]} {
+        fail "no count in the antenna check's report"
+    }
+    global_connect
+}
+
+check_placement -verbose -report_file_name $report_dir/balance_violations.rpt
+check_supply_connections
+
+save_stage 9_balance.odb
+
+# ----------------------------------------------------------------------------
+# After the route
+# ----------------------------------------------------------------------------
+
+# The database is saved, so this session may extract. The file is only for
+# this report: the flow extracts 9_balance in a session of its own.
+extract_routed
+set check_spef $run_dir/9_balance_check.spef
+write_spef $check_spef
+read_spef -corner slow $check_spef
+read_spef -corner fast $check_spef
+file delete $check_spef
+
+set means_after [branch_means]
+set figures_after [tree_figures]
+set aim_after [latest_register_mean $means_after]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+puts $report ""
+puts $report "clk_core at SS, rising edge, late, no derate (ps)"
+if {$tree_aim ne ""} {
+    puts $report [format "  %-46s %8.1f" "tree stage's aim (placement, 5% late derate)" $tree_aim]
+} else {
+    puts $report [format "  %-46s %8s" "tree stage's aim" "not in logs/7_cts.log"]
+}
+puts $report [format "  %-46s %8.1f" "aim before, latest register branch mean" $aim_before]
+puts $report [format "  %-46s %8s" "aim by round of sizes" [join $size_rounds {; }]]
+puts $report [format "  %-46s %8.1f" "aim of the delay buffers" $aim]
+puts $report [format "  %-46s %8.1f" "aim after, re-extracted" $aim_after]
+puts $report [format "  %-46s %8.1f" "tolerance" $tolerance]
+puts $report [format "  %-46s %8.1f" "delay buffer step (median of the tree's)" $pad_step]
+puts $report [format "  %-30s %12s %12s" "" before after]
+foreach {label index} {"earliest register" 0 "latest register (insertion)" 1 "register skew" 2 "registers' mean less SRAMs'" 3} {
+    puts $report [format "  %-30s %12.1f %12.1f" $label [lindex $figures_before $index] [lindex $figures_after $index]]
+}
+puts $report ""
+puts $report [format "%-44s %12d" "middle buffers and leaves resized" [llength $resized]]
+puts $report [format "%-44s %12d" "  of which larger" $grown]
+puts $report [format "%-44s %12d" "delay buffers inserted ($::env(CORE_PAD_BUF))" [llength $inserted]]
+puts $report [format "%-44s %12d" "nets of changed cells rerouted" [dict size $rerouted]]
+puts $report [format "%-44s %12d" "nets split on a pin shape, rerouted" [dict size $split_nets]]
+puts $report [format "%-44s %12d" "router violations" $markers]
+puts $report [format "%-44s %12d" "antenna violations (nets)" $antenna_nets]
+puts $report [format "%-44s %12d" "detailed route time (s)" $route_seconds]
+
+puts $report ""
+puts $report "Branch means (ps); planned is the sized tree plus the delay buffers' step"
+puts $report [format "  %-56s %-8s %5s %8s %8s %8s %7s %4s" branch kind pins before planned after resized pads]
+foreach branch $branches {
+    set count [llength [lmap name $resized {expr {[dict get $cell_branch $name] eq $branch ? 1 : [continue]}}]]
+    puts $report [format "  %-56s %-8s %5d %8.1f %8.1f %8.1f %7d %4d" $branch [dict get $branch_kind $branch] \
+        [llength [dict get $branch_pins $branch]] [dict get $means_before $branch] [dict get $means_planned $branch] \
+        [dict get $means_after $branch] $count [expr {[dict exists $branch_pads $branch] ? [dict get $branch_pads $branch] : 0}]]
+}
+
+read_constraints_propagated
+puts $report ""
+puts $report "After (extracted in this session)"
+report_slack_by_corner $report
+puts $report [format "  FF hold endpoints under %s ps, scan_en free %8d" $::env(HOLD_MARGIN) \
+    [hold_endpoints_under $::env(HOLD_MARGIN)]]
+close $report
+
+puts [exec cat $report_dir/balance.rpt]
