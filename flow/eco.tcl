@@ -4,15 +4,15 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_stage_corners 9_route.odb
+load_stage_corners 9_balance.odb
 read_constraints_propagated
 
 set block [ord::get_db_block]
 
 # Parasitics come from a session of their own (extract.tcl), since
 # extraction drops the router's patches from the database in memory.
-read_spef -corner slow $run_dir/9_route.spef
-read_spef -corner fast $run_dir/9_route.spef
+read_spef -corner slow $run_dir/9_balance.spef
+read_spef -corner fast $run_dir/9_balance.spef
 
 set report [open $report_dir/eco.rpt w]
 puts $report "Routed ECO of $::env(RUN_NAME) on extracted parasitics"

@@ -55,7 +55,8 @@ KEY_stitch    = $(FLOW_DIR)/place.key flow/common.tcl flow/stitch.tcl
 KEY_cts       = $(FLOW_DIR)/stitch.key flow/common.tcl flow/corners.tcl flow/cts.tcl flow/core_tree.tcl
 KEY_grt       = $(FLOW_DIR)/cts.key flow/common.tcl flow/corners.tcl flow/grt.tcl
 KEY_route     = $(FLOW_DIR)/grt.key flow/common.tcl flow/corners.tcl flow/route.tcl
-KEY_eco       = $(FLOW_DIR)/route.key flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl
+KEY_balance   = $(FLOW_DIR)/route.key flow/common.tcl flow/corners.tcl flow/extract.tcl flow/balance.tcl
+KEY_eco       = $(FLOW_DIR)/balance.key flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl
 KEY_final     = $(FLOW_DIR)/eco.key flow/common.tcl flow/corners.tcl flow/final.tcl
 
 VARS_platform  = FLOW_HOME
@@ -73,6 +74,9 @@ VARS_cts       = $(sort $(filter CORE_%,$(.VARIABLES))) FLOW_LAYER_RC CLOCK_LEAF
                  SETUP_MARGIN REPAIR_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
 VARS_grt       = GRT_ADJUSTMENTS GRT_ITERATIONS GRT_SLEW_MARGIN SETUP_MARGIN REPAIR_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
 VARS_route     = DROUTE_END_ITER
+VARS_balance   = BALANCE_TOLERANCE BALANCE_ROUNDS BALANCE_PAD_LIMIT BALANCE_SIZES CORE_TREE_CLOCK CORE_PAD_BUF \
+                 CORE_SRAM_OFFSET CLOCK_TAP_CELL CLOCK_LEAF_SLEW HOLD_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+                 MAX_ROUTING_LAYER DROUTE_END_ITER
 VARS_eco       = ECO_HOLD_MARGIN ECO_SLOW_HOLD_MARGIN ECO_SETUP_RESERVE ECO_SWAP_ROUNDS ECO_BUFFER_CELL ECO_BUFFER_MARGIN ECO_BUFFER_LIMIT \
                  ECO_TRIAL_PINS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DROUTE_END_ITER
 VARS_final     = FILL_CELLS
@@ -87,7 +91,7 @@ $(1): FORCE $$(KEY_$(2))
 endef
 
 $(eval $(call key_rule,$(PLATFORM_KEY),platform))
-$(foreach stage,synth floorplan pdn scan place stitch cts grt route eco final,$(eval $(call key_rule,$(FLOW_DIR)/$(stage).key,$(stage))))
+$(foreach stage,synth floorplan pdn scan place stitch cts grt route balance eco final,$(eval $(call key_rule,$(FLOW_DIR)/$(stage).key,$(stage))))
 
 .PHONY: FORCE
 FORCE:
@@ -164,11 +168,12 @@ $(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/5_place.odb flow/image.tcl
 # Stages after placement
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts grt route eco final
+.PHONY: stitch cts grt route balance eco final
 stitch: $(FLOW_DIR)/6_stitch.odb
 cts:    $(FLOW_DIR)/7_cts.odb
 grt:    $(FLOW_DIR)/8_grt.odb
 route:  $(FLOW_DIR)/9_route.odb
+balance: $(FLOW_DIR)/9_balance.odb
 eco:    $(FLOW_DIR)/9_eco.odb
 final:  $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.png
 
@@ -188,8 +193,13 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/8_grt.odb
 	$(call STAGE_RUN,9_route,route)
 	@cat $(FLOW_DIR)/reports/route.rpt
 
-$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/9_balance.odb: $(FLOW_DIR)/balance.key $(FLOW_DIR)/9_route.odb
 	export EXTRACT_DB=9_route; $(call STAGE_RUN,9_extract,extract)
+	$(call STAGE_RUN,9_balance,balance)
+	@cat $(FLOW_DIR)/reports/balance.rpt
+
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/9_balance.odb
+	export EXTRACT_DB=9_balance; $(call STAGE_RUN,9_balance_extract,extract)
 	$(call STAGE_RUN,9_eco,eco)
 	@cat $(FLOW_DIR)/reports/eco.rpt
 
@@ -236,7 +246,7 @@ scan-shift: $(FLOW_DIR)/6_stitch.v $(FLOW_DIR)/scan_chains.json
 
 .PHONY: flow-times
 flow-times:
-	@for stage in 1_synth 2_floorplan 3_pdn 4_scan 5_place 6_stitch 7_cts 8_grt 9_route 9_extract 9_eco 10_final 11_gds; do \
+	@for stage in 1_synth 2_floorplan 3_pdn 4_scan 5_place 6_stitch 7_cts 8_grt 9_route 9_extract 9_balance 9_balance_extract 9_eco 10_final 11_gds; do \
 	    printf '%-12s %8s s\n' $$stage "$$(cat $(FLOW_DIR)/logs/$$stage.seconds 2>/dev/null || echo -)"; done
 
 # ----------------------------------------------------------------------------
