@@ -14,10 +14,10 @@ set block [ord::get_db_block]
 read_spef -corner slow $run_dir/9_route.spef
 read_spef -corner fast $run_dir/9_route.spef
 
-# Hold at FF as the ECO that follows sees it, with scan_en free
-proc hold_endpoints_under {margin} {
+# Hold as the ECO that follows sees it, with scan_en free
+proc hold_endpoints_under {corner margin} {
     set held [free_ports]
-    set paths [find_timing_paths -corner fast -path_delay min -slack_max $margin \
+    set paths [find_timing_paths -corner $corner -path_delay min -slack_max $margin \
         -group_path_count 100000 -endpoint_path_count 1]
     hold_ports $held
     return [llength $paths]
@@ -28,8 +28,58 @@ puts $report "Tree balance of $::env(RUN_NAME) on extracted parasitics"
 puts $report ""
 puts $report "Before (9_route.spef)"
 report_slack_by_corner $report
-puts $report [format "  FF hold endpoints under %s ps, scan_en free %8d" $::env(HOLD_MARGIN) \
-    [hold_endpoints_under $::env(HOLD_MARGIN)]]
+foreach {corner label} {fast FF slow SS} {
+    puts $report [format "  %s hold endpoints under %s ps, scan_en free %8d" $label $::env(HOLD_MARGIN) \
+        [hold_endpoints_under $corner $::env(HOLD_MARGIN)]]
+}
+
+# ----------------------------------------------------------------------------
+# Hold room
+# ----------------------------------------------------------------------------
+
+# Worst hold slack of each instance's capture pins by corner, and of the paths
+# it launches, with scan_en free and the constraints' derates, as the ECO sees
+# them. A pin missing from the lists holds by more than the query's limit.
+set hold_query_limit 100.0
+set capture_slack [dict create]
+set held [free_ports]
+foreach corner {slow fast} {
+    dict set capture_slack $corner [dict create]
+    foreach path [find_timing_paths -corner $corner -path_delay min -slack_max $hold_query_limit \
+                      -group_path_count 200000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slash [string last / $name]
+        if {$slash < 0} {
+            continue
+        }
+        set inst [string range $name 0 [expr {$slash - 1}]]
+        set slack [get_property $path slack]
+        set slacks [dict get $capture_slack $corner]
+        if {![dict exists $slacks $inst] || $slack < [dict get $slacks $inst]} {
+            dict set capture_slack $corner $inst $slack
+        }
+    }
+}
+
+# Pin slack on a register's outputs is the worst hold over both corners of
+# every path it launches
+set launch_slack [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    set worst $hold_query_limit
+    foreach iterm [[[sta::sta_to_db_pin $pin] getInst] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set slack [get_property [sta::find_pin $inst/[[$iterm getMTerm] getName]] slack_min]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    dict set launch_slack $inst $worst
+}
+hold_ports $held
 
 # Arrivals are read as the layout report reads them: SS, rising edge, late,
 # without the constraints' derates. They come back for the slack reports.
@@ -175,48 +225,143 @@ if {[file exists $run_dir/logs/7_cts.log]} {
 }
 
 # ----------------------------------------------------------------------------
+# Limits of a change
+# ----------------------------------------------------------------------------
+
+# No register may be predicted later than the insertion less
+# BALANCE_INSERTION_MARGIN. The margin covers the rerouted nets: in the first
+# run on release 1.1 a branch mean came out 4.9 ps later than planned.
+set insertion [lindex $figures_before 1]
+set latest_allowed [expr {$insertion - $::env(BALANCE_INSERTION_MARGIN)}]
+set hold_reserve [expr {$::env(HOLD_MARGIN) + $::env(BALANCE_HOLD_MARGIN)}]
+
+proc owner {pin} {
+    set name [get_full_name $pin]
+    return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+proc arrival_pair {pin} {
+    return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+proc capture_room {corner inst} {
+    set slacks [dict get $::capture_slack $corner]
+    set slack [expr {[dict exists $slacks $inst] ? [dict get $slacks $inst] : $::hold_query_limit}]
+    return [expr {$slack - $::hold_reserve}]
+}
+
+proc launch_room {inst} {
+    set slack [expr {[dict exists $::launch_slack $inst] ? [dict get $::launch_slack $inst] : $::hold_query_limit}]
+    return [expr {$slack - $::hold_reserve}]
+}
+
+set register_pin [dict create]
+set start_arrival [dict create]
+dict for {branch pins} $branch_pins {
+    foreach pin $pins {
+        dict set start_arrival $pin [arrival_pair $pin]
+        if {[dict get $branch_kind $branch] eq "register"} {
+            dict set register_pin $pin 1
+        }
+    }
+}
+
+# A later clock at a register lowers hold at its own capture pins, an earlier
+# one lowers hold on the paths it launches. Each may move, summed over all
+# changes from the start, only by what leaves HOLD_MARGIN plus
+# BALANCE_HOLD_MARGIN at the corner. Gains on the other side are not counted.
+# Returns the first rule that the trial state breaks, or nothing.
+proc broken_rule {pins before} {
+    foreach pin $pins pair $before {
+        set after [arrival_pair $pin]
+        if {[dict exists $::register_pin $pin] && [lindex $after 0] > $::latest_allowed
+            && [lindex $after 0] > [lindex $pair 0]} {
+            return insertion
+        }
+        set inst [owner $pin]
+        foreach corner {slow fast} now $after was $pair start [dict get $::start_arrival $pin] {
+            if {$now > $was} {
+                if {$now - $start > max(0.0, [capture_room $corner $inst])} {
+                    return "hold at capture"
+                }
+            } elseif {$now < $was && $start - $now > max(0.0, [launch_room $inst])} {
+                return "hold at launch"
+            }
+        }
+    }
+    return ""
+}
+
+set refusals [dict create insertion 0 "hold at capture" 0 "hold at launch" 0 overshoot 0]
+
+# ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
 
-# A middle buffer or leaf takes the size of BALANCE_SIZES that brings the
-# mean of the pins below it nearest the aim, timed on the extracted wires.
-# The list is tried whole, because ASAP7's BUFx6f and BUFx4f drive faster
-# than its BUFx8. A size may raise their worst slew only up to
-# CLOCK_LEAF_SLEW.
-proc resize_nearest {name pins aim} {
+# A middle buffer or leaf more than BALANCE_TOLERANCE from the aim takes the
+# size of BALANCE_SIZES that brings the mean of its pins nearest the aim; one
+# within it but with a register past the allowed latest takes the size that
+# brings that register earliest. Both are timed on the extracted wires. The
+# list is tried whole, because ASAP7's BUFx6f and BUFx4f drive faster than
+# its BUFx8. A size may raise the worst slew only up to CLOCK_LEAF_SLEW, and
+# is checked on every pin of the branch, since it loads the cell above.
+proc size_score {pins aim far} {
+    set miss [expr {abs([mean_arrival $pins] - $aim)}]
+    if {!$far} {
+        set miss [expr {max(0.0, $miss - $::tolerance)}]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [list $miss [expr {max(0.0, $latest - $::latest_allowed)}]]
+}
+
+proc score_below {score best} {
+    lassign $score miss late
+    lassign $best best_miss best_late
+    return [expr {$miss < $best_miss - 0.05 || (abs($miss - $best_miss) <= 0.05 && $late < $best_late - 0.05)}]
+}
+
+proc resize_best {name pins aim} {
     set inst [$::block findInst $name]
     set start [[$inst getMaster] getName]
     if {$start ni $::env(BALANCE_SIZES)} {
         return 0
     }
+    set far [expr {abs([mean_arrival $pins] - $aim) > $::tolerance}]
+    set checked [dict get $::branch_pins [dict get $::cell_branch $name]]
+    set before [lmap pin $checked {arrival_pair $pin}]
     set best $start
-    set best_miss [expr {abs([mean_arrival $pins] - $aim)}]
+    set best_score [size_score $pins $aim $far]
     set slew_limit [expr {max($::env(CLOCK_LEAF_SLEW), [worst_slew $pins])}]
     foreach size $::env(BALANCE_SIZES) {
         if {$size eq $start} {
             continue
         }
         replace_cell $name [lindex [get_lib_cells */$size] 0]
-        set miss [expr {abs([mean_arrival $pins] - $aim)}]
-        if {$miss < $best_miss && [worst_slew $pins] <= $slew_limit} {
-            set best $size
-            set best_miss $miss
+        set score [size_score $pins $aim $far]
+        if {![score_below $score $best_score] || [worst_slew $pins] > $slew_limit} {
+            continue
         }
+        set rule [broken_rule $checked $before]
+        if {$rule ne ""} {
+            dict incr ::refusals $rule
+            continue
+        }
+        set best $size
+        set best_score $score
     }
     replace_cell $name [lindex [get_lib_cells */$best] 0]
     return [expr {$best ne $start}]
 }
 
 set original [dict create]
-foreach name [concat [dict keys $mid_pins] [dict keys $leaf_pins]] {
+foreach name [lsort -dictionary [concat [dict keys $mid_pins] [dict keys $leaf_pins]]] {
     dict set original $name [[[$block findInst $name] getMaster] getName]
 }
 
 # Wires on pins that move or change are routed again at the end
 global_route -start_incremental
 
-# The aim is the latest register branch mean of each round. Sizes that
-# speed late middle buffers and leaves lower it.
+# The aim is the latest register branch mean of each round
 set tolerance $::env(BALANCE_TOLERANCE)
 set size_rounds {}
 for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
@@ -225,8 +370,9 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
     foreach group [list $mid_pins $leaf_pins] {
         foreach name [lsort -dictionary [dict keys $group]] {
             set pins [dict get $group $name]
-            if {abs([mean_arrival $pins] - $aim) > $tolerance} {
-                incr moved [resize_nearest $name $pins $aim]
+            set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+            if {abs([mean_arrival $pins] - $aim) > $tolerance || $latest > $latest_allowed} {
+                incr moved [resize_best $name $pins $aim]
             }
         }
     }
@@ -253,37 +399,76 @@ set resized [lsort -dictionary $resized]
 # Delay buffers
 # ----------------------------------------------------------------------------
 
-# A new delay buffer is taken to add what the tree's own ones add now, on
-# the same parasitics.
-set pad_delays {}
+# A new delay buffer is taken to add the median of what the tree's own ones
+# add now, on the same parasitics, to a branch mean. The limits take the 90th
+# percentile, since the buffer's delay varies with its wire.
+set pad_slow {}
+set pad_fast {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_core_pad_* [$inst getName]]} {
         set name [$inst getName]
-        lappend pad_delays [expr {[get_property [sta::find_pin $name/Y] arrival_max_rise]
-                                  - [get_property [sta::find_pin $name/A] arrival_max_rise]}]
+        lassign [arrival_pair [sta::find_pin $name/A]] slow_in fast_in
+        lassign [arrival_pair [sta::find_pin $name/Y]] slow_out fast_out
+        lappend pad_slow [expr {$slow_out - $slow_in}]
+        lappend pad_fast [expr {$fast_out - $fast_in}]
     }
 }
-if {![llength $pad_delays]} {
+if {![llength $pad_slow]} {
     fail "no delay buffers in the tree to measure"
 }
-set pad_step [lindex [lsort -real $pad_delays] [expr {[llength $pad_delays] / 2}]]
+set pad_slow [lsort -real $pad_slow]
+set pad_fast [lsort -real $pad_fast]
+set pad_step [lindex $pad_slow [expr {[llength $pad_slow] / 2}]]
+set pad_high [expr {[llength $pad_slow] * 9 / 10}]
+set pad_late [dict create slow [lindex $pad_slow $pad_high] fast [lindex $pad_fast $pad_high]]
 
-# Delay buffers never take a pin past the latest register, so that the
-# insertion does not rise
-proc pads_for {pins aim} {
-    set deficit [expr {$aim - [mean_arrival $pins]}]
-    if {$deficit <= $::tolerance} {
+# Pins by their state after the sizes plus count delay buffers
+proc pads_rule {pins count gate} {
+    foreach pin $pins {
+        set now [arrival_pair $pin]
+        set inst [owner $pin]
+        if {[dict exists $::register_pin $pin]
+            && [lindex $now 0] + $count * [dict get $::pad_late slow] > $::latest_allowed} {
+            return insertion
+        }
+        foreach corner {slow fast} arrival $now start [dict get $::start_arrival $pin] {
+            set room [capture_room $corner $inst]
+            if {$gate ne ""} {
+                set room [expr {min($room, [capture_room $corner $gate])}]
+            }
+            if {$arrival + $count * [dict get $::pad_late $corner] - $start > $room} {
+                return "hold at capture"
+            }
+        }
+    }
+    return ""
+}
+
+# The count that brings the mean nearest the aim within the limits. A count
+# that passes the aim by more than it closes is not taken.
+proc pads_for {pins aim {gate ""}} {
+    set mean [mean_arrival $pins]
+    if {$aim - $mean <= $::tolerance} {
         return 0
     }
-    set count [expr {min($::env(BALANCE_PAD_LIMIT), max(1, round($deficit / $::pad_step)))}]
-    set room [expr {$::insertion - [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]}]
-    return [expr {max(0, min($count, int(floor($room / $::pad_step))))}]
+    for {set count $::env(BALANCE_PAD_LIMIT)} {$count > 0} {incr count -1} {
+        if {abs($mean + $count * $::pad_step - $aim) >= $aim - $mean} {
+            dict incr ::refusals overshoot
+            continue
+        }
+        set rule [pads_rule $pins $count $gate]
+        if {$rule eq ""} {
+            return $count
+        }
+        dict incr ::refusals $rule
+    }
+    return 0
 }
 
 # Leaves of one middle buffer that all fall short share delay buffers at its
-# input. SRAM taps take theirs at the tap's clock input.
+# input. SRAM taps take theirs at the tap's clock input, within the hold of
+# the tap's own gating check.
 set aim [latest_register_mean [branch_means]]
-set insertion [lindex [tree_figures] 1]
 set pad_plan {}
 set pads_above [dict create]
 foreach mid [lsort -dictionary [dict keys $mid_leaves]] {
@@ -309,7 +494,7 @@ foreach mid [lsort -dictionary [dict keys $mid_leaves]] {
 foreach branch $branches {
     if {[dict get $branch_kind $branch] eq "sram"} {
         set pins [dict get $branch_pins $branch]
-        set count [pads_for $pins [expr {$aim - $::env(CORE_SRAM_OFFSET)}]]
+        set count [pads_for $pins [expr {$aim - $::env(CORE_SRAM_OFFSET)}] $branch]
         if {$count} {
             lappend pad_plan $branch/A $count $branch
             foreach pin $pins {
@@ -319,13 +504,19 @@ foreach branch $branches {
     }
 }
 
-# Expected branch means: arrivals after the sizes, plus the delay buffers
+# Expected branch means and insertion: arrivals after the sizes, plus the
+# delay buffers
 set means_planned [dict create]
+set insertion_planned 0.0
 foreach branch $branches {
     set sum 0.0
     foreach pin [dict get $branch_pins $branch] {
         set above [expr {[dict exists $pads_above $pin] ? [dict get $pads_above $pin] : 0}]
-        set sum [expr {$sum + [get_property $pin arrival_max_rise] + $above * $pad_step}]
+        set arrival [expr {[get_property $pin arrival_max_rise] + $above * $pad_step}]
+        set sum [expr {$sum + $arrival}]
+        if {[dict exists $register_pin $pin]} {
+            set insertion_planned [expr {max($insertion_planned, $arrival)}]
+        }
     }
     dict set means_planned $branch [expr {$sum / [llength [dict get $branch_pins $branch]]}]
 }
@@ -449,13 +640,16 @@ save_stage 9_balance.odb
 # ----------------------------------------------------------------------------
 
 # The database is saved, so this session may extract. The file is only for
-# this report: the flow extracts 9_balance in a session of its own.
-extract_routed
-set check_spef $run_dir/9_balance_check.spef
-write_spef $check_spef
-read_spef -corner slow $check_spef
-read_spef -corner fast $check_spef
-file delete $check_spef
+# this report: the flow extracts 9_balance in a session of its own. With no
+# change the route's own parasitics stand.
+if {[llength $changed]} {
+    extract_routed
+    set check_spef $run_dir/9_balance_check.spef
+    write_spef $check_spef
+    read_spef -corner slow $check_spef
+    read_spef -corner fast $check_spef
+    file delete $check_spef
+}
 
 set means_after [branch_means]
 set figures_after [tree_figures]
@@ -478,6 +672,11 @@ puts $report [format "  %-46s %8.1f" "aim of the delay buffers" $aim]
 puts $report [format "  %-46s %8.1f" "aim after, re-extracted" $aim_after]
 puts $report [format "  %-46s %8.1f" "tolerance" $tolerance]
 puts $report [format "  %-46s %8.1f" "delay buffer step (median of the tree's)" $pad_step]
+puts $report [format "  %-46s %8.1f" "  at SS, 90th percentile" [dict get $pad_late slow]]
+puts $report [format "  %-46s %8.1f" "  at FF, 90th percentile" [dict get $pad_late fast]]
+puts $report [format "  %-46s %8.1f" "latest register allowed" $latest_allowed]
+puts $report [format "  %-46s %8.1f" "hold kept at each corner" $hold_reserve]
+puts $report [format "  %-46s %8.1f" "insertion planned" $insertion_planned]
 puts $report [format "  %-30s %12s %12s" "" before after]
 foreach {label index} {"earliest register" 0 "latest register (insertion)" 1 "register skew" 2 "registers' mean less SRAMs'" 3} {
     puts $report [format "  %-30s %12.1f %12.1f" $label [lindex $figures_before $index] [lindex $figures_after $index]]
@@ -491,6 +690,10 @@ puts $report [format "%-44s %12d" "nets split on a pin shape, rerouted" [dict si
 puts $report [format "%-44s %12d" "router violations" $markers]
 puts $report [format "%-44s %12d" "antenna violations (nets)" $antenna_nets]
 puts $report [format "%-44s %12d" "detailed route time (s)" $route_seconds]
+puts $report "Changes refused"
+dict for {rule count} $refusals {
+    puts $report [format "  %-42s %12d" $rule $count]
+}
 
 puts $report ""
 puts $report "Branch means (ps); planned is the sized tree plus the delay buffers' step"
@@ -506,8 +709,23 @@ read_constraints_propagated
 puts $report ""
 puts $report "After (extracted in this session)"
 report_slack_by_corner $report
-puts $report [format "  FF hold endpoints under %s ps, scan_en free %8d" $::env(HOLD_MARGIN) \
-    [hold_endpoints_under $::env(HOLD_MARGIN)]]
+foreach {corner label} {fast FF slow SS} {
+    puts $report [format "  %s hold endpoints under %s ps, scan_en free %8d" $label $::env(HOLD_MARGIN) \
+        [hold_endpoints_under $corner $::env(HOLD_MARGIN)]]
+}
+
+# A later tree is never handed on: the database is set aside and the stage
+# fails, so that make does not take it as built.
+set insertion_after [lindex $figures_after 1]
+if {$insertion_after > $insertion} {
+    puts $report ""
+    puts $report [format "FAIL insertion rose from %.1f to %.1f ps, 9_balance.odb kept as 9_balance_rejected.odb" \
+        $insertion $insertion_after]
+}
 close $report
 
 puts [exec cat $report_dir/balance.rpt]
+if {$insertion_after > $insertion} {
+    file rename -force $run_dir/9_balance.odb $run_dir/9_balance_rejected.odb
+    fail [format "the balance raised the insertion from %.1f to %.1f ps" $insertion $insertion_after]
+}

@@ -208,10 +208,16 @@ export FILL_CELLS            ?= $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(adds
 # buffers and leaves take the size of BALANCE_SIZES nearest the aim, for up
 # to BALANCE_ROUNDS rounds; a branch still more than BALANCE_TOLERANCE
 # early then takes up to BALANCE_PAD_LIMIT delay buffers (CORE_PAD_BUF) at
-# each middle or leaf input.
+# each middle or leaf input. No register is planned later than the
+# insertion less BALANCE_INSERTION_MARGIN, and a clock moves only as far as
+# leaves HOLD_MARGIN plus BALANCE_HOLD_MARGIN of hold at SS and FF. The hold
+# margin keeps moved endpoints above the ECO's own margins (9 ps at FF,
+# 10 ps at SS).
 export BALANCE_TOLERANCE     ?= 10
 export BALANCE_ROUNDS        ?= 3
 export BALANCE_PAD_LIMIT     ?= 2
+export BALANCE_INSERTION_MARGIN ?= 5
+export BALANCE_HOLD_MARGIN   ?= 5
 export BALANCE_SIZES         ?= BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                 BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
