@@ -214,8 +214,12 @@ export FILL_CELLS            ?= $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(adds
 # margin keeps moved endpoints above the ECO's own margins (9 ps at FF,
 # 10 ps at SS).
 export BALANCE_TOLERANCE     ?= 10
-export BALANCE_ROUNDS        ?= 3
-export BALANCE_PAD_LIMIT     ?= 2
+# The stage changes nothing by default. On release 1.1 with 3 rounds and 2
+# delay buffers it closed register skew from 42.4 to 38.7 ps, but the
+# re-extracted insertion rose from 354.0 to 354.6 ps, and so the stage
+# failed. Branches it had not touched moved by up to 0.8 ps.
+export BALANCE_ROUNDS        ?= 0
+export BALANCE_PAD_LIMIT     ?= 0
 export BALANCE_INSERTION_MARGIN ?= 5
 export BALANCE_HOLD_MARGIN   ?= 5
 export BALANCE_SIZES         ?= BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
