@@ -223,6 +223,32 @@ FILL_TYPES                   = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 
 export FILL_CELLS            ?= $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(addsuffix _ASAP7_75t_$(vt),$(FILL_TYPES)))
 
 # ----------------------------------------------------------------------------
+# Tree balance
+# ----------------------------------------------------------------------------
+
+# clk_core branches on the routed block's extraction at SS, in ps. Middle
+# buffers and leaves take the size of BALANCE_SIZES nearest the aim, for up
+# to BALANCE_ROUNDS rounds; a branch still more than BALANCE_TOLERANCE
+# early then takes up to BALANCE_PAD_LIMIT delay buffers (CORE_PAD_BUF) at
+# each middle or leaf input. No register is planned later than the
+# insertion less BALANCE_INSERTION_MARGIN, and a clock moves only as far as
+# leaves HOLD_MARGIN plus BALANCE_HOLD_MARGIN of hold at SS and FF. The hold
+# margin keeps moved endpoints above the ECO's own margins (9 ps at FF,
+# 10 ps at SS).
+export BALANCE_TOLERANCE     ?= 10
+# On release 1.1 the stage closed register skew from 42.4 to 38.7 ps, and
+# the re-extracted insertion came out 0.6 ps higher, because branches that
+# it had not touched moved by up to 0.8 ps. The stage fails if the
+# insertion rises by more than BALANCE_DRIFT.
+export BALANCE_ROUNDS        ?= 3
+export BALANCE_PAD_LIMIT     ?= 2
+export BALANCE_DRIFT         ?= 1
+export BALANCE_INSERTION_MARGIN ?= 5
+export BALANCE_HOLD_MARGIN   ?= 5
+export BALANCE_SIZES         ?= BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
 
