@@ -308,6 +308,15 @@ check-gds-layers-selftest:
 	@if $(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(CHECK_DIR)/bad_m8.gds; then \
 	    echo "check_gds_layers passed a GDS with an M8 shape"; exit 1; fi
 	@echo "check_gds_layers refused the M8 shape as it should"
+	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(CHECK_DIR)/clean_m7.gds $(CHECK_DIR)/clean_m7.gds
+	@if $(KLAYOUT_PYTHON) scripts/gds_xor.py $(CHECK_DIR)/clean_m7.gds $(CHECK_DIR)/bad_m8.gds; then \
+	    echo "gds_xor passed two layouts that differ by one M8 shape"; exit 1; fi
+	@echo "gds_xor found the extra shape as it should"
+
+# Two builds' GDS files, layer by layer (GDS_A, GDS_B)
+.PHONY: gds-xor
+gds-xor:
+	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(GDS_A) $(GDS_B)
 
 # ----------------------------------------------------------------------------
 # Spare cells
