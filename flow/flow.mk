@@ -187,7 +187,7 @@ grt:    $(FLOW_DIR)/8_grt.odb
 route:  $(FLOW_DIR)/9_route.odb
 balance: $(FLOW_DIR)/9_balance.odb
 eco:    $(FLOW_DIR)/9_eco.odb
-final:  $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.png
+final:  $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/final_spares.png
 
 $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/stitch.key $(FLOW_DIR)/5_place.odb
 	$(call STAGE_RUN,6_stitch,stitch)
@@ -240,6 +240,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final.odb flow/image.tcl
 	IMAGE_DB=final.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    flow/image.tcl > $(FLOW_DIR)/logs/image_final.log 2>&1
+
+$(FLOW_DIR)/reports/final_spares.png: $(FLOW_DIR)/final.odb flow/image.tcl
+	IMAGE_DB=final.odb IMAGE_PNG=$@ IMAGE_MARK='spare_*' QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init \
+	    -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/image_final_spares.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Stitched netlist and scan shift simulation

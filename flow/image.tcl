@@ -13,6 +13,10 @@ gui::show {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Tracks/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
+    if {[info exists ::env(IMAGE_MARK)]} {
+        gui::set_display_controls "Nets/*" visible false
+        select -type Inst -name $::env(IMAGE_MARK) -highlight 0
+    }
     gui::fit
     save_image -width 1000 $::env(IMAGE_PNG)
 } false
