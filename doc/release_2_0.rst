@@ -160,13 +160,27 @@ the 5% late derate) fell from 372.4 ps without copies to 353.4 ps with them.
 5.2 Balance on extracted parasitics
 -----------------------------------
 
-After detailed routing and extraction at SS, a scripted stage reads each
-branch's mean register arrival at SS. The aim is the latest register branch
-mean. A branch more than ``BALANCE_TOLERANCE`` early takes a larger leaf or
-middle buffer, or a delay cell at its middle or leaf input, and only the
-nets that these cells touch are routed again. Hold at FF is then repaired
-by the existing hold ECO, which follows this stage. The record gives the
-tree stage's aim and every branch mean before and after the balance.
+A stage between detailed routing and the hold ECO (``flow/balance.tcl``)
+reads each branch's mean register arrival at SS on the flow's extraction of
+the routed block, without derate. Its aim is the latest register branch
+mean. For up to three rounds, each middle buffer or leaf more than 10 ps
+from the aim takes the size of a list of buffers that brings the mean of
+its registers nearest the aim, timed on the extracted wires. A branch still
+more than 10 ps early then takes up to two delay buffers at its middle or
+leaf inputs. No register may be planned later than release 1.1's insertion
+(354.1 ps) less 5 ps, and a clock moves only as far as leaves hold at SS and
+FF at its capture pins (later clock) or at the pins that it launches to
+(earlier clock). The stage locks every other cell while it legalizes, routes
+only the nets of the cells that it changed (and those split on a pin shape),
+extracts again and reads the tree again. It fails if the insertion came out
+more than 1 ps above the larger of its start and its limit, and writes the
+aim, the figures before and after and every branch mean to its report.
+
+The hold ECO that follows repairs what the balance left under its own
+margins. The first run (d1b), with the limit at the run's own insertion and
+10 ps of hold kept, changed 197 cells and left the skew at 45.4 ps: the
+latest register sat on one branch 8 ps past the next, and the memory port
+queue registers, which hold by 15 ps at FF, refused 2,023 delays.
 
 6 Targets
 =========

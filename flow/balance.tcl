@@ -228,11 +228,11 @@ if {[file exists $run_dir/logs/7_cts.log]} {
 # Limits of a change
 # ----------------------------------------------------------------------------
 
-# No register may be predicted later than the insertion less
+# No register may be planned later than BALANCE_LATEST less
 # BALANCE_INSERTION_MARGIN. The margin covers the rerouted nets: in the first
 # run on release 1.1 a branch mean came out 4.9 ps later than planned.
 set insertion [lindex $figures_before 1]
-set latest_allowed [expr {$insertion - $::env(BALANCE_INSERTION_MARGIN)}]
+set latest_allowed [expr {$::env(BALANCE_LATEST) - $::env(BALANCE_INSERTION_MARGIN)}]
 set hold_reserve [expr {$::env(HOLD_MARGIN) + $::env(BALANCE_HOLD_MARGIN)}]
 
 proc owner {pin} {
@@ -718,7 +718,7 @@ foreach {corner label} {fast FF slow SS} {
 # fails, so that make does not take it as built. Re-extraction moves
 # branches that the stage did not touch by up to BALANCE_DRIFT.
 set insertion_after [lindex $figures_after 1]
-set insertion_rose [expr {$insertion_after > $insertion + $::env(BALANCE_DRIFT)}]
+set insertion_rose [expr {$insertion_after > max($insertion, $latest_allowed) + $::env(BALANCE_DRIFT)}]
 if {$insertion_rose} {
     puts $report ""
     puts $report [format "FAIL insertion rose from %.1f to %.1f ps, 9_balance.odb kept as 9_balance_rejected.odb" \

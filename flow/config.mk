@@ -230,11 +230,9 @@ export FILL_CELLS            ?= $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(adds
 # buffers and leaves take the size of BALANCE_SIZES nearest the aim, for up
 # to BALANCE_ROUNDS rounds; a branch still more than BALANCE_TOLERANCE
 # early then takes up to BALANCE_PAD_LIMIT delay buffers (CORE_PAD_BUF) at
-# each middle or leaf input. No register is planned later than the
-# insertion less BALANCE_INSERTION_MARGIN, and a clock moves only as far as
-# leaves HOLD_MARGIN plus BALANCE_HOLD_MARGIN of hold at SS and FF. The hold
-# margin keeps moved endpoints above the ECO's own margins (9 ps at FF,
-# 10 ps at SS).
+# each middle or leaf input. No register is planned later than
+# BALANCE_LATEST less BALANCE_INSERTION_MARGIN, and a clock moves only as
+# far as leaves HOLD_MARGIN plus BALANCE_HOLD_MARGIN of hold at SS and FF.
 export BALANCE_TOLERANCE     ?= 10
 # On release 1.1 the stage closed register skew from 42.4 to 38.7 ps, and
 # the re-extracted insertion came out 0.6 ps higher, because branches that
@@ -243,8 +241,16 @@ export BALANCE_TOLERANCE     ?= 10
 export BALANCE_ROUNDS        ?= 3
 export BALANCE_PAD_LIMIT     ?= 2
 export BALANCE_DRIFT         ?= 1
+# On run d1 the latest register (351.7 ps) sat on one branch 8 ps past the
+# next, and a limit at the run's own insertion left no room to delay the
+# early branches; the limit is release 1.1's insertion (354.1 ps). The hold
+# rule there refused 2,023 delays at capture, most on the memory port
+# queues, whose registers hold by 15 ps at FF; the hold ECO that follows
+# repairs what falls under its own margins, so the stage may use the hold
+# down to HOLD_MARGIN less 5 ps.
+export BALANCE_LATEST        ?= 354.1
 export BALANCE_INSERTION_MARGIN ?= 5
-export BALANCE_HOLD_MARGIN   ?= 5
+export BALANCE_HOLD_MARGIN   ?= -5
 export BALANCE_SIZES         ?= BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                 BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 

@@ -169,3 +169,23 @@ figure was not reached.
   with ``signoff`` 1.6d (the same 23 registers undecided), the layout
   report at SS, TT and FF and the cone check, both as of commit 4454777
   (record in release_1_2b.rst, section 5).
+* *ra, rb (release 2.0)*: two builds of the 2.0 RTL with the release 1.1
+  flow to the tree stage at ``THREADS=8``, at commit d321046 with the
+  mirroring pass moved into a session of its own while they ran; equal
+  through the tree stage by the stage checksums. Not carried further.
+* *d1 (release 2.0)*: the flow of commit fe89541 (copied gates, mirroring in
+  its own session, no spare cells, no balance stage) to GDS at
+  ``THREADS=8``, then ``signoff run -D run=d1``: SIGNOFF PASS, 29 passed.
+  Setup +59.6 ps at SS, hold +7.6 ps at FF, 54,975 cells, 1,611 hold
+  buffers, ``power_mw`` 87.336; ``clk_core`` 306.3 to 351.7 ps (skew 45.5
+  ps), ``clk_fabric`` skew 41.8 ps (layout report on sign-off's SS
+  extraction). d2 is a second build of the same flow to the tree stage:
+  equal through it (9 stages).
+* *d2 (release 2.0)*: the flow of commit c6665c2 (d1's flow with spare
+  cells) to GDS in a separate clone; 57 spare groups, 1,083 cells; then
+  ``signoff run -D run=d2``.
+* *d1b, d1c, d1d (release 2.0)*: the balance stage on copies of d1's routed
+  database, then the hold ECO and the final stage. d1b with the balance's
+  limit at the run's own insertion and 10 ps of hold kept changed 197 cells
+  and left the skew at 45.4 ps. d1c and d1d are two runs of the balance
+  with the limit at release 1.1's insertion and the hold kept down to 0 ps.
