@@ -79,6 +79,34 @@ foreach pin [sta::all_registers -clock_pins] {
     }
     dict set launch_slack $inst $worst
 }
+
+# Setup slack of each register's data inputs (capture) and outputs (launch),
+# worst over the corners; a later clock costs setup on the paths it
+# launches, an earlier one on the paths it captures
+set setup_capture [dict create]
+set setup_launch [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    set worst_in $hold_query_limit
+    set worst_out $hold_query_limit
+    foreach iterm [[[sta::sta_to_db_pin $pin] getInst] getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set slack [get_property [sta::find_pin $inst/[[$iterm getMTerm] getName]] slack_max]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set worst_out [expr {min($worst_out, $slack)}]
+        } elseif {[[$iterm getMTerm] getName] ne "CLK"} {
+            set worst_in [expr {min($worst_in, $slack)}]
+        }
+    }
+    dict set setup_capture $inst $worst_in
+    dict set setup_launch $inst $worst_out
+}
 hold_ports $held
 
 # Arrivals are read as the layout report reads them: SS, rising edge, late,
@@ -255,6 +283,12 @@ proc launch_room {inst} {
     return [expr {$slack - $::hold_reserve}]
 }
 
+# Setup that a clock may spend, keeping BALANCE_SETUP_FLOOR at SS
+proc setup_room {table inst} {
+    set slack [expr {[dict exists [set ::$table] $inst] ? [dict get [set ::$table] $inst] : $::hold_query_limit}]
+    return [expr {$slack - $::env(BALANCE_SETUP_FLOOR)}]
+}
+
 set register_pin [dict create]
 set start_arrival [dict create]
 dict for {branch pins} $branch_pins {
@@ -284,15 +318,24 @@ proc broken_rule {pins before} {
                 if {$now - $start > max(0.0, [capture_room $corner $inst])} {
                     return "hold at capture"
                 }
-            } elseif {$now < $was && $start - $now > max(0.0, [launch_room $inst])} {
-                return "hold at launch"
+                if {$corner eq "slow" && $now - $start > max(0.0, [setup_room setup_launch $inst])} {
+                    return "setup at launch"
+                }
+            } elseif {$now < $was} {
+                if {$start - $now > max(0.0, [launch_room $inst])} {
+                    return "hold at launch"
+                }
+                if {$corner eq "slow" && $start - $now > max(0.0, [setup_room setup_capture $inst])} {
+                    return "setup at capture"
+                }
             }
         }
     }
     return ""
 }
 
-set refusals [dict create insertion 0 "hold at capture" 0 "hold at launch" 0 overshoot 0]
+set refusals [dict create insertion 0 "hold at capture" 0 "hold at launch" 0 "setup at launch" 0 \
+                  "setup at capture" 0 overshoot 0]
 
 # ----------------------------------------------------------------------------
 # Sizes
@@ -438,6 +481,10 @@ proc pads_rule {pins count gate} {
             }
             if {$arrival + $count * [dict get $::pad_late $corner] - $start > $room} {
                 return "hold at capture"
+            }
+            if {$corner eq "slow" && $arrival + $count * [dict get $::pad_late slow] - $start
+                    > max(0.0, [setup_room setup_launch $inst])} {
+                return "setup at launch"
             }
         }
     }

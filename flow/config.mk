@@ -190,6 +190,11 @@ export CORE_LEAF_SINKS       ?= 24
 export CORE_LEAF_SPAN        ?= 30
 export CORE_GATE_SIZES       ?= 1 ICGx3_ASAP7_75t_L 2 ICGx4_ASAP7_75t_L 99 ICGx5_ASAP7_75t_L
 export CORE_PAD_BUF          ?= BUFx2_ASAP7_75t_L
+# The memory port queue gates take their enables from mem_wr_ready, the
+# block's worst setup path (+59.6 ps in run d1, +49.7 ps in d2), and their
+# branches came out 35 to 40 ps before the latest on the extraction
+export CORE_PAD_AHEAD        ?= u_mem_port.g_queue\[0\].beat_gate.gate u_mem_port.g_queue\[1\].beat_gate.gate \
+                                u_mem_port.g_queue\[2\].beat_gate.gate
 export CORE_PAD_ROUNDS       ?= 5
 export CORE_PAD_TOLERANCE    ?= 10
 export CORE_SRAM_OFFSET      ?= 45
@@ -249,6 +254,11 @@ export BALANCE_DRIFT         ?= 1
 # repairs what falls under its own margins, so the stage may use the hold
 # down to HOLD_MARGIN less 5 ps.
 export BALANCE_LATEST        ?= 354.1
+# Run d1c spent setup on paths launched by delayed branches, from +60.7 to
+# +54.4 ps at SS. A clock moves only while every path that it launches or
+# captures keeps BALANCE_SETUP_FLOOR: the +52.5 ps goal plus the 3.7 ps by
+# which sign-off read less than the flow's final stage in run d1.
+export BALANCE_SETUP_FLOOR   ?= 56.5
 export BALANCE_INSERTION_MARGIN ?= 5
 export BALANCE_HOLD_MARGIN   ?= -5
 export BALANCE_SIZES         ?= BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \

@@ -387,6 +387,22 @@ foreach tap $taps {
 }
 
 set pads 0
+
+# Gates whose enables come from a port with little setup to spare take one
+# delay buffer in front of the clock pin, which moves the enable's check
+# later by the same amount
+foreach name [regexp -all -inline {\S+} $::env(CORE_PAD_AHEAD)] {
+    set inst [$core_block findInst $name]
+    if {$inst eq "NULL"} {
+        error "core tree: no clock gate $name for CORE_PAD_AHEAD"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set parent [$clock_pin getNet]
+    $clock_pin disconnect
+    set pad [tree_buffer $::env(CORE_PAD_BUF) clkbuf_core_pad_$pads $parent [tree_xy $clock_pin]]
+    $clock_pin connect [[output_iterm $pad] getNet]
+    incr pads
+}
 set pad_rounds {}
 for {set round 1} {$round <= $::env(CORE_PAD_ROUNDS)} {incr round} {
     estimate_parasitics -placement
