@@ -1,0 +1,163 @@
+.. ============================================================================
+.. release_2_0.rst  Release 2.0 runs and their records
+.. ============================================================================
+
+=========================================
+Release 2.0: development and release runs
+=========================================
+
+1 Runs
+======
+
+Release 2.0 builds the block again from synthesis with interrupt coalescing
+in the RTL, spare cells, a reproducible flow and a second pass on the
+``clk_core`` tree (*Kirton-RCE release 2.0 plan*). Table 1 lists the runs
+that decided something. Every run used ``THREADS=8``.
+
+.. table:: Table 1. Runs of release 2.0
+
+   ======  ==========  =====================================================
+   Run     Commit      Purpose and result
+   ======  ==========  =====================================================
+   ra, rb  d321046     the 2.0 RTL with release 1.1's flow to the tree
+                       stage, the mirroring pass moved to a session of its
+                       own during the run: equal through the tree stage
+   d1, d2  fe89541     copied gates, mirroring in its own session: equal
+   (cts)               through the tree stage (9 stages)
+   d1      fe89541     to GDS and ``signoff -D run=d1``: SIGNOFF PASS, 29
+                       passed; skew 45.5 ps, insertion 351.7 ps
+   d2      c6665c2     d1's flow with spare cells, separate clone, to GDS:
+                       ``signoff`` FAIL on the goals (87.591 mW, +49.7 ps)
+                       and the record of release 1.1's area; every other
+                       check passed, equiv and logic with the spares
+   d1b     79c3cdd     the balance stage on d1's routed block, limit at the
+                       run's own insertion and 10 ps of hold kept: skew
+                       45.4 ps, nothing moved
+   d1c,    52f169d     the balance with release 1.1's insertion as limit and
+   d1d                 hold kept down to 0 ps: skew 37.3 ps, insertion
+                       348.9 ps; d1c and d1d equal at the balance stage;
+                       d1c after the ECO: 1,719 hold buffers, +55.2 ps at SS
+                       (flow extraction), ``power_mw`` 87.135
+   d1e     4b6f5f8     d1c with the setup rule in the balance: the same
+                       skew; its queue gate enable still fell to +55.0 ps
+   c1, c2  4b6f5f8     two clean builds with ``make signoff``, section 6
+   ======  ==========  =====================================================
+
+2 Reproducible build
+====================
+
+Release 1.2's two release runs rebuilt release 1.1 from equal input. Their
+stage checksums (``scripts/stage_checksums.py``) are equal from synthesis
+to stitch and first differ at the tree stage, in COMPONENTS:
+
+.. code-block:: text
+
+   same   synth
+   same   floorplan
+   same   pdn
+   same   scan
+   same   place
+   same   stitch
+   DIFFER cts: first stage that differs; parts: COMPONENTS (58535 against 58535 lines)
+
+The two tree-stage logs agree line for line up to the mirroring pass (HPWL
+376,675.3 um before it in both), which then flipped 18,630 and 18,631
+cells. ``optimize_mirroring`` builds an unordered map keyed by the nets'
+addresses, takes the nets in that map's order and sorts them by wire
+length with an unstable sort, so the order of equal-length nets, and a few
+flips, follow the addresses. Within the tree stage those depend on what the
+multi-threaded repair steps allocated before. Seven fresh sessions that
+read one saved database and ran the pass gave one result (2,825 flips),
+with address randomization on and off.
+
+The pass now runs in a session of its own on the saved database
+(``flow/mirror.tcl``), after placement and after the tree stage, which save
+``5_place_legal.odb`` and ``7_cts_repair.odb`` before it. Its cost is one
+session of 1.4 s after placement and 2.4 s after the tree (run d1), and the
+pass gains what it gained before (1.1% of HPWL after the tree). Runs ra and
+rb, d1 and d2 (to the tree stage) and d1c and d1d (the balance stage) were
+each equal. The comparison was also seen to fail on a copy of a floorplan
+with one macro moved by a site, and on one with one cell marked
+``dont_touch`` (``make stage-checksums-selftest``, in CI).
+
+3 Spare cells
+=============
+
+Run d2 placed 57 groups: 24 of the 42 lattice points were kept, 18 fell in
+a macro's halo or the keep-out's ring, and 33 groups were added for
+uncovered logic. Table 2 gives the figures.
+
+.. table:: Table 2. Spare cells, run d2
+
+   =====================================  ===========================================
+   Figure                                 Value
+   =====================================  ===========================================
+   Groups (``clk_core``, ``clk_fabric``)  57 (53, 4)
+   Cells                                  1,083 (19 a group)
+   Area                                   118.8 um2
+   Spare flops                            114, in no chain
+   Worst distance of a logic cell         20.1 um on the final database (limit 25 um)
+   =====================================  ===========================================
+
+``make check-spares`` passed on d2's final database: every logic cell within
+25 um, no spare cell in the keep-out or a macro, every group complete,
+969 gates and ties ``dont_touch``, 1,653 inputs on their own group's ties,
+798 outputs free, 114 flops in no chain, 106 on ``clk_core`` and 8 on
+``clk_fabric``. The shift simulation of a stitched netlist with the spares
+passed 16 of 16 chains (12,394 scan flops). ``signoff`` passed equiv,
+structure (logic) and crossings on d2 with no entry for the spares. The
+spares cost power: d2 read 87.591 mW against d1's 87.336 mW, which the
+balance stage's smaller buffers (d1c: 87.135 mW without spares) more than
+return.
+
+4 The ``clk_core`` tree
+=======================
+
+4.1 Copies
+----------
+
+The stitch stage copied the completion FIFO word gates and the scheduler's
+record gate, 45 copies in run d2 (54 in d1 before the memory port queue
+gates were kept whole). At the tree stage the balance aim fell from 372.4 ps
+(ra, no copies) to 353.4 ps (d1), on placement parasitics with the 5% late
+derate. With copies of the queue gates, the enables from ``mem_wr_ready``
+held by only +5.9 ps at that stage, against +57.5 ps without, so those gates
+stay whole.
+
+4.2 Balance on the routed block
+-------------------------------
+
+Table 3 gives run d1's tree before and after the balance, from the stage's
+report on the flow's extraction at SS (no derate).
+
+.. table:: Table 3. Balance stage on run d1's routed block
+
+   ===============================  =======  ============  =============
+   Figure (ps)                      Before   d1b (first)   d1c (taken)
+   ===============================  =======  ============  =============
+   Tree stage's aim (placement)     353.4    353.4         353.4
+   Aim, latest register branch      348.4    348.0         345.5
+   Earliest register                306.3    306.4         311.6
+   Latest register (insertion)      351.7    351.8         348.9
+   Register skew                    45.5     45.4          37.3
+   Cells resized, delay buffers     --       197, 5        679, 37
+   Nets routed again                --       277 + 49      896 + 49
+   ===============================  =======  ============  =============
+
+In d1b the latest register sat on one branch (the walker's fill-hold gate)
+8 ps past the next, and the stage's limit at the run's own insertion left
+the early branches no room; the memory port queue registers, which hold by
+15 ps at FF, refused 2,023 delays at capture. d1c took release 1.1's
+insertion as the limit and let the hold ECO repair what the stage used;
+the ECO then placed 127 buffers (1,719 hold buffers in the block) and the
+skew stayed 37.2 ps on the final database. Setup at SS fell from +60.7 to
++55.2 ps (flow extraction) on paths into the queue gates' enables, which is
+what led to the setup rule and to the delay buffers ahead of those gates.
+
+5 Abstract against release 1.1
+==============================
+
+``make compare-abstract`` builds commit ed55767 through the power grid and
+compares its abstract with the run's. On the routed release 1.1 database of
+release 1.2's run it passed: SIZE 214.596 by 126.36, 1,018 pins and 1,601
+pin shapes equal.
