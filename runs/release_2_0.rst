@@ -161,3 +161,88 @@ what led to the setup rule and to the delay buffers ahead of those gates.
 compares its abstract with the run's. On the routed release 1.1 database of
 release 1.2's run it passed: SIZE 214.596 by 126.36, 1,018 pins and 1,601
 pin shapes equal.
+
+6 Release candidate runs c1 and c2
+==================================
+
+Commit 4b6f5f8 was cloned twice into empty folders beside the lock, and
+``make signoff THREADS=8`` ran once, uninterrupted, in each (c1 on seven
+cores, c2 on seven others, side by side): 95 and 94 minutes. Both read
+SIGNOFF PASS with 29 checks passed, lock among them, and every project
+check passed:
+
+.. code-block:: text
+
+   make signoff THREADS=8 (clean clone of 4b6f5f8), summary, c1 and c2 alike:
+   PASS   flow           run to GDS in build/flow/signoff
+   PASS   gds-layers     no shape above M7
+   PASS   signoff        verdict below
+   PASS   layout-report  figures in build/flow/signoff/reports/layout.txt
+   PASS   hold-table     hold buffers by class in build/flow/signoff/reports/hold_table.txt
+   PASS   handoff        views and their checks in build/handoff/signoff
+   PASS   abstract       abstract SIZE and pins against release 1.1
+   PASS   spares         spare groups of the routed block
+   PASS   checksums      checksum of each stage in build/flow/signoff/checksums.txt
+   PASS   xprop          four-state run after reset
+   PASS   scan-shift     shift through every chain
+   SIGNOFF PASS kirton_rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both builds gave the same ``signoff`` figures (setup_slack_ns 0.05672,
+hold_slack_ns 0.006776, power_mw 87.344, cell_area_um2 8674.9,
+wire_length_um 448190) and the same layout report. Their stage checksums
+are equal at all 14 stages:
+
+.. code-block:: text
+
+   make compare-builds BUILD_A=c1 BUILD_B=c2
+   same   synth, floorplan, pdn, scan, place-legal, place, stitch,
+          cts-repair, cts, grt, route, balance, eco, final
+   EQUAL 14 stages
+
+``signoff run signoff/kirton_rce.toml --release``, from c1's clone beside
+the lock and on its build folder, read SIGNOFF PASS with 29 checks passed
+(record 17 of 17 against runs/signoff.csv, which now holds c1's figures).
+
+``make gds-xor`` found the two builds' GDS files equal on all 40 layers of
+``kirton_rce``.
+
+The abstract comparison built commit ed55767 through the power grid and
+found SIZE 214.596 by 126.36, 1,018 pins and 1,601 pin shapes equal to
+c1's abstract. ``make check-spares`` on c1's final database: 58 groups,
+1,102 cells, every logic cell within 20.2 um of a group, 986 gates and ties
+``dont_touch``, 1,682 inputs on their own group's ties, 812 outputs free, 116
+flops in no chain (106 ``clk_core``, 10 ``clk_fabric``). Figure 1 marks the
+spare groups on c1's routed block (runs/spares_rel20.png), and the routed
+block is runs/route_rel20.png.
+
+.. figure:: spares_rel20.png
+
+   Figure 1. Run c1's routed block, cells only, with the 58 spare groups
+   marked in green.
+
+The tree, from c1's layout report on ``signoff``'s SS extraction:
+
+.. code-block:: text
+
+   Designed clk_core tree, cells by level
+     root 1, trunk 23, delay 468, gate 179, middle 194, leaf 657
+   register      pin   trunk   delay    gate  middle    leaf    total
+   earliest      9.4   170.0    29.3    27.7    34.8    38.6    309.7
+   latest        9.4   169.5    45.1    39.3    42.9    46.4    352.5
+   register pins 11712: 309.7 to 352.5 ps, mean 331.9, skew 42.8 ps
+   SRAM clock pins 13: 279.6 to 305.4 ps, 37.5 ps before the registers' mean
+   spare flops: clk_core 310.0 to 343.1 ps, clk_fabric 171.0 to 181.7 ps
+
+The balance stage of c1 started from 307.8 to 357.9 ps (skew 50.1 ps), aimed
+at 343.7 ps after three rounds of sizes (613 buffers resized, 39 delay
+buffers), planned the latest register at 348.4 ps and re-extracted it at
+352.5 ps; 811 nets and 56 split nets were routed again. The latest register
+sits behind two of the stage's own delay buffers, so the stage's prediction
+error (4.1 ps, against the 5 ps margin under release 1.1's insertion) set
+the skew. The hold ECO then swapped 586 cells and added 2 buffers, for 1,760
+hold buffers in the block.
+
+Release 2.0 is not released from these runs: the register skew, 42.8 ps, is
+0.2 ps worse than release 1.1's, which the change request counts as a miss
+to fix first. The next attempt is a larger margin under the insertion limit
+for the balance's delay buffers, which this run's 4.1 ps error supports.

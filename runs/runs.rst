@@ -189,3 +189,9 @@ figure was not reached.
   limit at the run's own insertion and 10 ps of hold kept changed 197 cells
   and left the skew at 45.4 ps. d1c and d1d are two runs of the balance
   with the limit at release 1.1's insertion and the hold kept down to 0 ps.
+* *c1 and c2 (release 2.0 candidate)*: ``make signoff THREADS=8`` in two
+  clean clones of commit 4b6f5f8, side by side, uninterrupted, 95 and 94
+  minutes: SIGNOFF PASS (29) in both, every own check passed, equal at all
+  14 stages and by a layout XOR; ``signoff --release`` on c1's build: SIGNOFF
+  PASS (29). Register skew 42.8 ps, 0.2 ps over release 1.1, so not
+  released (record in release_2_0.rst, section 6).

@@ -10,39 +10,93 @@ entry to the new frame by compare-and-swap. The block is implemented flat as
 `kirton_rce` in ASAP7 on a seven-layer stack (M1 to M7), with `clk_core` at
 850 MHz, `clk_fabric` at 250 MHz and 13 SRAM macros.
 
-![Routed ECO database, release 1.2 run signoff at 7ee18da](runs/route_rel12b.png)
+![Routed block, release 2.0 candidate run c1 at 4b6f5f8](runs/route_rel20.png)
 
 ## Sign-off state
 
-Release 1.2 is commit 7ee18da. It adds interrupt coalescing (interface
-specification, section 8.5) as an ECO on release 1.1's routed database, with
-its own configuration signoff/kirton_rce_eco1.toml. Its release run, one
-uninterrupted `make signoff THREADS=8` in a clean clone (runs/release_1_2b.rst),
-read SIGNOFF PASS for the rebuilt `kirton_rce` (28 checks; 29 at
-`--release`) and **SIGNOFF OPEN** for `kirton_rce_eco1` (28 checks; SIGNOFF
-FAIL at `--release`, 29 passed): the equivalence check leaves 23 registers of
-the SECDED decoder undecided between release 1.1's netlist and a new
-synthesis of the patched RTL. That item stands in signoff/pending as a
-fault of the command (a 'tool:' row), and the own check `make
-eco-cone-equiv` stands in for it: it proves all 273 decoder registers on
-their cones. Every own check of the run passed. Release 1.2 is **not signed
-off**. An earlier release run at commit 6fd72c8 (runs/release_1_2.rst) gave
-the same verdicts and missed the `clk_core` target by 0.4 ps.
+Release 2.0 is the block's next full layout: release 1.2's function with
+interrupt coalescing in the RTL (interface specification, section 8.5),
+built again from synthesis with spare cells, a reproducible flow and a
+second pass on the `clk_core` tree (doc/release_2_0.rst). Two clean builds
+of commit 4b6f5f8 (runs c1 and c2, one uninterrupted `make signoff
+THREADS=8` each, runs/release_2_0.rst) read **SIGNOFF PASS** with 29 checks
+passed, lock among them, gave the same figures, the same database at all
+14 stages and the same GDS by a layout XOR, and every project check passed.
+`signoff run signoff/kirton_rce.toml --release` on c1's build folder, from
+its clone beside the lock, read **SIGNOFF PASS** with 29 checks passed.
+Release 2.0 is **not released** yet: its register skew is 42.8 ps, 0.2 ps
+worse than release 1.1's 42.6 ps, which the change request counts as a miss
+to fix before release (runs/release_2_0.rst, section 6).
 
-Release 1.1 is commit ed55767. Its run signoff, one uninterrupted `make
-signoff THREADS=8` (with `make handoff`) in a clean clone of that commit,
-read **SIGNOFF PASS** for `kirton_rce` with 28 checks passed in both modes
-at SS, TT and FF (lock, frozen, antenna, rebuilt, levels and faults had
-nothing to judge there), and every project script passed. `signoff run
-signoff/kirton_rce.toml --release` on that build folder, from a second clone
-of the same commit beside the lock, read **SIGNOFF PASS** with 29 checks
-passed, lock among them (runs/release_1_1.rst).
+Release 1.2 is commit 7ee18da, an ECO on release 1.1's routed database. It
+is **not signed off**: `signoff`'s equivalence check left 23 SECDED decoder
+registers undecided against a new synthesis of the patched RTL, with the
+project's own cone proof standing in (runs/release_1_2b.rst). Its patches,
+ECO scripts, own proof target and configuration stay at that commit, and
+its plan is doc/eco_coalescing.rst. Release 2.0 takes its function into the
+RTL, and its equivalence check compares with 2.0's own synthesis, so the
+'tool:' row of release 1.2 is gone from signoff/pending.
 
-Release 1.1 meets its power, setup, hold, cell count, clock pin and slew
-targets. Three of its clock tree targets stay open: `clk_core` insertion
-(354.1 ps against 330), register skew (42.6 ps against 40) and hold
-buffers (2,046 against 2,000), each listed below with its attempts and
-cause. Release 1.0 (commit 0124743) stays as released.
+Release 1.1 is commit ed55767, the last released layout: **SIGNOFF PASS**
+in `make signoff` (28 checks) and at `--release` (29), runs/release_1_1.rst.
+Release 1.0 (commit 0124743) stays as released.
+
+## Release 2.0 targets
+
+The figures below are those of run c1 at commit 4b6f5f8, whose second
+build c2 gave the same figures. Slack, slew, power and IR are `signoff`'s;
+the clock tree figures are the layout report's on `signoff`'s SS
+extraction, without derate.
+
+| Target | Limit | Release 1.1 (ed55767) | Release 1.2 (7ee18da) | Release 2.0 (run c1, 4b6f5f8) | State |
+| --- | --- | --- | --- | --- | --- |
+| `signoff` | SIGNOFF PASS at `--release`, pending empty | PASS (29) | OPEN on equiv; FAIL at `--release` | SIGNOFF PASS in `make signoff` (both builds) and at `--release` (c1), 29 passed, pending empty | met |
+| Setup at SS | >= +52.5 ps | +57.5 ps | +54.6 ps | +56.7 ps (`mem_rd_req_ready` to the skid gate's enable) | met |
+| Hold, both modes | >= +5 ps at FF, >= 0 at SS and TT | +8.4 / +15.8 / +25.4 ps | +8.2 / +15.1 / +22.7 ps | +6.8 / +12.9 / +23.7 ps at FF / TT / SS | met |
+| Routed logic cells, spares apart | <= 55,500 | 55,033 | 55,033 and 296 added | 55,180 | met |
+| Spare cells | every logic cell within 25 um of a group | -- | -- | 58 groups (24 on the lattice, 34 added), 1,102 cells, 120.9 um2; 116 flops, 106 on `clk_core` and 10 on `clk_fabric`, in no chain; worst logic cell 20.2 um from a group (`make check-spares` on the final database); picture runs/spares_rel20.png | met |
+| `power_mw` (goal) | <= 87.45 mW | 87.349 | 87.365 | 87.344; standard cells 11.45 mW: clock 2.80, sequential 5.27, combinational 3.38, leakage 0.04; spare cells 0.118 mW (their flops' clock pins), over the 0.05 mW allowed for them | met; spares over their share |
+| `clk_core` insertion | <= 330 ps; never above 354.1 | 354.1 ps | 354.2 ps | 352.5 ps | **open** (target), bound met |
+| `clk_core` register skew | <= 40 ps; never above 42.6 | 42.6 ps | 42.5 ps | 42.8 ps (50.1 before the balance stage) | **missed**, 0.2 ps over release 1.1 |
+| Hold buffers | <= 2,000; never above 2,097 | 2,046 | 2,097 | 1,760 | met |
+| Spare flops' arrival | reported apart | -- | -- | `clk_core` 310.0 to 343.1 ps, `clk_fabric` 171.0 to 181.7 ps | reported |
+| `clk_fabric` | reported | 166.4 to 194.9 ps, skew 28.5 | 163.9 to 195.3 ps, skew 31.4 | 159.9 to 202.7 ps, skew 42.8 ps | reported |
+| Clock pin slew at TT | <= 60 ps | 55.1 ps | 55.1 ps | 54.5 ps | met |
+| Port skew | 5% of the period | 16.5 ps | 17.9 ps | 15.1 ps (`clk_core`, SS) | met |
+| IR, SLVT, M8/M9 | <= 3%; <= 32%; 0 shapes | 1.40%; 0%; 0 | 1.40%; 0%; 0 | VDD 1.40%, VSS 1.26%; 0%; 0 (own script) | met |
+| Drop-in for 1.1 | same ports, pins, die and core | -- | -- | abstract equal to commit ed55767's: SIZE 214.596 by 126.36, 1,018 pins and 1,601 pin shapes (`make compare-abstract`, both builds) | met |
+| Reproducible | equal databases at every stage, equal GDS | rebuilds differed at the tree stage | -- | c1 and c2 equal at all 14 stages (stage checksums), GDS equal on all 40 layers (layout XOR), the same `signoff` figures; the mirroring pass runs in a session of its own (runs/release_2_0.rst, section 2) | met |
+| Testbench | every run on RTL and netlists, coalescing with two seeds | 12 of 12 | patched bench | bench 16 of 16 items (12 runs, the coalescing run in two of them, seeds 2 and 1), gatesim 24 of 24 | met |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7%, 98.9%; 29, 18 | passes | 99.7% of lines, 98.9% of branches; mutants pass with three survivors (in the walker, the scheduler and the back-pointer cache) | met |
+| Review | findings with fixes and covering runs | C1 to C13 | E1 to E11, A1 to A14 | V1 to V18 (doc/design_review.rst, section 5) | met |
+
+Open in release 2.0:
+
+- Register skew 42.8 ps against release 1.1's 42.6 ps and the 40 ps target.
+  Attempts: the copied FIFO word and record gates (tree stage aim 372.4 to
+  353.4 ps at placement), the balance stage with its limit at the run's own
+  insertion (run d1b, 45.5 to 45.4 ps), and the balance with release 1.1's
+  insertion as limit and the hold ECO repairing the hold that it uses (d1c,
+  45.5 to 37.3 ps without spare cells; c1, 50.1 to 42.8 ps with them). The
+  ends are single registers: the latest in the scheduler's allocation gate,
+  whose 111 registers span 161 um behind one gate kept whole for its
+  enable's setup, and the earliest on branches that the balance may not
+  delay further for hold. In c1 the latest register sits behind two of the
+  balance's own delay buffers, which came out 4.1 ps later than planned,
+  against the stage's 5 ps margin under release 1.1's insertion. Not yet
+  released for this; the next attempt is a larger margin.
+- `clk_core` insertion 352.5 ps against 330 ps (better than release 1.1's
+  354.1 ps); same attempts and cause.
+- Setup at SS is +56.7 ps, 4.2 ps above its bound, on an enable from an
+  input port (`mem_rd_req_ready` to the skid gate), like the memory port
+  queue gates that now take a delay buffer ahead of their clock pin.
+- The spare flops draw 0.118 mW of clock power, over the 0.05 mW that the
+  change request set aside for spare cells; the block's total meets its
+  goal because the balance stage's smaller buffers gave back 0.2 mW.
+- `clk_fabric` skew rose from 28.5 to 42.8 ps with the coalescing flops and
+  eight spare flops on the stock tree; it has no bound.
+- The ECO's final and hold scripts of release 1.2 repeated about 30 lines
+  of the flow; they left the build with the ECO.
 
 ## Release 1.2 targets
 
@@ -81,7 +135,7 @@ and runs/eco1.rst:
   on that run's build (686 s, runs/release_1_2b.rst, section 5). The
   engine's conflict limit does not follow patience, and its
   rtl check leaves all 264 decoder registers to random cycles in release
-  1.1 too. The own check `make eco-cone-equiv` proves all 273 registers on
+  1.1 too. The own check `make eco-cone-equiv` (at commit 7ee18da) proves all 273 registers on
   both release runs' netlists and stands in, with `scan_en` held at 0 and
   the cut points matched by name.
 - `clk_core` within 2 ps is met in this run, whose rebuilt release 1.1
@@ -209,7 +263,7 @@ does not apply.
 | Run | signoff: `make signoff THREADS=8` in a clean clone (release 1.1, then the ECO), then `signoff run --release` for both configurations beside the lock |
 | Verdict | `kirton_rce`: SIGNOFF PASS (28; 29 at `--release`). `kirton_rce_eco1`: SIGNOFF OPEN (28 passed, equiv open); SIGNOFF FAIL at `--release` on equiv. Not signed off (runs/release_1_2b.rst) |
 | What is new | interrupt coalescing: `CTRL[12:8]` IRQ_THRESHOLD, `IRQ_HOLDOFF` at 0x054 ([11:0], `clk_fabric` cycles), a wait count, and the new `irq` rule (interface specification, section 8.5); `ID[15:8]` reads 8'h02. With both fields at 0 (their reset values) `irq` is release 1.1's |
-| How | an ECO on release 1.1's routed database (eco/, doc/eco_coalescing.rst): RTL, model and testbench changes are patches applied to a copy; 296 cells added, none moved or resized |
+| How | an ECO on release 1.1's routed database (eco/ at commit 7ee18da, doc/eco_coalescing.rst): RTL, model and testbench changes are patches applied to a copy; 296 cells added, none moved or resized |
 | Pins and views | no port added or removed, no pin moved; the same views as release 1.1 (`make handoff RUN=eco1`, build/handoff/eco1) |
 | Scan | the `clk_fabric` chain (15) holds 682 flops, so its `scan_out` is no longer inverted |
 | Still open | equiv on the SECDED decoder ('tool:' row, own proof stands in); `clk_core` within 2 ps on the other rebuilt start; the tree targets of release 1.1 |
@@ -273,6 +327,7 @@ block. `make model` also needs Debian's `rumur`.
 | `signoff run signoff/kirton_rce.toml -D run=name` | `signoff` on another run's folder |
 | `make scan-shift RUN=name` | shift simulation through all 16 chains of a stitched netlist |
 | `make stage-checksums RUN=name`, `make compare-builds BUILD_A=dir BUILD_B=dir` | a checksum of each stage's database (DEF by part, with instance and net flags and global-route guides) into the run folder; the first stage and part where two builds differ. `make stage-checksums-selftest` moves one macro and marks one `dont_touch` |
+| `make gds-xor GDS_A=file GDS_B=file` | layout XOR of two GDS files, layer by layer (scripts/gds_xor.py); the GDS layer selftest shows it failing on an extra shape |
 | `make compare-abstract RUN=name` | the run's abstract LEF against release 1.1's (commit ed55767 built through the power grid into build/release_1_1): SIZE and every pin's attributes and shapes |
 | `make check-spares ODB=file` | spare groups of a placed or routed database (default: the run's final.odb): every logic cell within 25 um of a group, none in the keep-out or a macro, each group complete, gates dont_touch, inputs on their own group's ties, outputs free, flops in no chain and on a clock tree; `make check-spares-selftest ODB=file` feeds it bad groups |
 | `make xprop`, `make gate-reset RUN=name` | four-state reset run of the RTL; netlist reset runs from known start states |
