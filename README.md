@@ -95,8 +95,10 @@ Open in release 2.0:
   goal because the balance stage's smaller buffers gave back 0.2 mW.
 - `clk_fabric` skew rose from 28.5 to 42.8 ps with the coalescing flops and
   eight spare flops on the stock tree; it has no bound.
-- The ECO's final and hold scripts of release 1.2 repeated about 30 lines
-  of the flow; they left the build with the ECO.
+- The balance stage repeats about 15 lines of the hold ECO's reroute
+  sequence (flow/balance.tcl and flow/eco.tcl, found by the duplicates
+  tool); both stay as the candidate runs used them. The ECO scripts of
+  release 1.2 that repeated the flow left the build with the ECO.
 
 ## Release 1.2 targets
 
