@@ -245,4 +245,9 @@ hold buffers in the block.
 Release 2.0 is not released from these runs: the register skew, 42.8 ps, is
 0.2 ps worse than release 1.1's, which the change request counts as a miss
 to fix first. The next attempt is a larger margin under the insertion limit
-for the balance's delay buffers, which this run's 4.1 ps error supports.
+for the balance's delay buffers, which this run's 4.1 ps error supports. A
+trial (run c1m) ran the balance stage alone on a copy of c1's routed
+database with that margin at 9 ps (``BALANCE_INSERTION_MARGIN=9`` on make's
+command line, the flow of 4b6f5f8 otherwise): its report gave 309.7 to 350.9
+ps, skew 41.2 ps, on the stage's own extraction. The hold ECO and the final
+stage of that trial were not awaited, so it has no sign-off figure.

@@ -195,3 +195,7 @@ figure was not reached.
   14 stages and by a layout XOR; ``signoff --release`` on c1's build: SIGNOFF
   PASS (29). Register skew 42.8 ps, 0.2 ps over release 1.1, so not
   released (record in release_2_0.rst, section 6).
+* *c1m (release 2.0)*: the balance stage on a copy of c1's routed database
+  with ``BALANCE_INSERTION_MARGIN=9``: skew 41.2 ps and insertion 350.9 ps
+  on the stage's own extraction; its ECO and final stage were not awaited
+  (record in release_2_0.rst, section 6).

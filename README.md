@@ -84,7 +84,10 @@ Open in release 2.0:
   delay further for hold. In c1 the latest register sits behind two of the
   balance's own delay buffers, which came out 4.1 ps later than planned,
   against the stage's 5 ps margin under release 1.1's insertion. Not yet
-  released for this; the next attempt is a larger margin.
+  released for this; the next attempt is a larger margin. A trial of the
+  balance stage alone on c1's routed block with a 9 ps margin (run c1m)
+  read 41.2 ps of skew and 350.9 ps of insertion on the stage's own
+  extraction, without its ECO or a sign-off run.
 - `clk_core` insertion 352.5 ps against 330 ps (better than release 1.1's
   354.1 ps); same attempts and cause.
 - Setup at SS is +56.7 ps, 4.2 ps above its bound, on an enable from an
