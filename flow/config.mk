@@ -259,7 +259,13 @@ export BALANCE_LATEST        ?= 354.1
 # captures keeps BALANCE_SETUP_FLOOR: the +52.5 ps goal plus the 3.7 ps by
 # which sign-off read less than the flow's final stage in run d1.
 export BALANCE_SETUP_FLOOR   ?= 56.5
-export BALANCE_INSERTION_MARGIN ?= 5
+# In run c1 the latest register sat behind two of the stage's delay buffers
+# and came out 4.1 ps later than planned (margin 5, skew 42.8 ps); with a
+# margin of 9 (run e1) it came out 5.9 ps late, at 350.9 ps (skew 41.2 ps).
+# A margin of 12 (run e2) lowers the aim of the sizes as well, and the
+# latest register came out at 345.5 ps, skew 35.7 ps on the stage's own
+# extraction.
+export BALANCE_INSERTION_MARGIN ?= 12
 export BALANCE_HOLD_MARGIN   ?= -5
 export BALANCE_SIZES         ?= BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                 BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
