@@ -291,6 +291,17 @@ check-floorplan-selftest: $(FLOW_DIR)/5_place.odb
 	@grep -q 'FAIL clock pins' $(CHECK_DIR)/check_floorplan_clock.log \
 	    || { echo "check_floorplan failed, but not on the clock pins"; exit 1; }
 	@echo "check_floorplan refused a clock pin 45 um from its place as it should"
+	@for wire in segment patch; do \
+	    CASE_DB=$(FLOW_DIR)/5_place.odb CASE_WIRE=$$wire CASE_OUT=$(CHECK_DIR)/keepout_$$wire.odb \
+	        $(OPENROAD) -exit -no_init -threads 1 tests/cases/keepout_wire.tcl > $(CHECK_DIR)/keepout_$$wire.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/keepout_$$wire.log; exit 1; }; \
+	    if CHECK_PLACED_DB=$(CHECK_DIR)/keepout_$$wire.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	            scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan_$$wire.log 2>&1; then \
+	        echo "check_floorplan passed a wire ($$wire) in the keep-out"; exit 1; fi; \
+	    grep -q 'FAIL keep-out empty: 1 objects inside' $(CHECK_DIR)/check_floorplan_$$wire.log \
+	        || { echo "check_floorplan failed, but not on the wire ($$wire) in the keep-out"; exit 1; }; \
+	    echo "check_floorplan refused a wire ($$wire) in the keep-out as it should"; \
+	done
 
 # Bad constraints, macro placements and supply pins must stop the flow.
 .PHONY: flow-checks-selftest

@@ -64,6 +64,62 @@ proc overlaps {a b} {
     return [expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}]
 }
 
+# Routed wires. dbWire's getBBox returns an optional that Tcl cannot read,
+# so segments and vias come from the wire path iterator, with their own
+# widths and extensions, and patch rectangles from the wire decoder, whose
+# offsets Tcl cannot read either: they are taken from the wire's raw data,
+# where each patch is the opcode 14 and its four offsets, in the order in
+# which the decoder meets them. Returns the shapes that overlap the box.
+set wire_path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_path_shape [odb::dbWirePathShape]
+set wire_decoder [odb::dbWireDecoder]
+proc wire_shapes_in {wire area} {
+    set scale [expr {double([[$::block getTech] getDbUnitsPerMicron])}]
+    set found {}
+    $::wire_path_itr begin $wire
+    while {[$::wire_path_itr getNextPath $::wire_path]} {
+        while {[$::wire_path_itr getNextShape $::wire_path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $::wire_path_shape]
+            set rect [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {expr {$value / $scale}}]
+            if {[overlaps $rect $area]} {
+                lappend found $rect
+            }
+        }
+    }
+    set patches {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+        }
+    }
+    $::wire_decoder begin $wire
+    set point {}
+    set patch 0
+    # Decoder opcodes: 4 POINT, 5 POINT_EXT, 8 RECT, 12 END_DECODE.
+    while {[set op [$::wire_decoder next]] != 12} {
+        if {$op == 4 || $op == 5} {
+            set point [lrange [$::wire_decoder getPoint] 0 1]
+        } elseif {$op == 8} {
+            if {$point eq {} || $patch >= [llength $patches]} {
+                error "patch rectangle [expr {$patch + 1}] of [[$wire getNet] getName] has no point or offsets"
+            }
+            lassign $point px py
+            lassign [lindex $patches $patch] dx0 dy0 dx1 dy1
+            set rect [list [expr {($px + $dx0) / $scale}] [expr {($py + $dy0) / $scale}] \
+                           [expr {($px + $dx1) / $scale}] [expr {($py + $dy1) / $scale}]]
+            if {[overlaps $rect $area]} {
+                lappend found $rect
+            }
+            incr patch
+        }
+    }
+    if {$patch != [llength $patches]} {
+        error "[[$wire getNet] getName]: the decoder met $patch patch rectangles, the raw data holds [llength $patches]"
+    }
+    return $found
+}
+
 proc covers {outer inner} {
     lassign $outer ox0 oy0 ox1 oy1
     lassign $inner ix0 iy0 ix1 iy1
@@ -174,7 +230,7 @@ if {[llength $keepout] == 1} {
             }
         }
         set wire [$net getWire]
-        if {$wire ne "NULL" && [overlaps [box $wire] $keepout]} {
+        if {$wire ne "NULL" && [llength [wire_shapes_in $wire $keepout]] > 0} {
             lappend inside "[$net getName] wire"
         }
     }

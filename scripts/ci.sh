@@ -37,6 +37,7 @@ step mutants        signoff run signoff/kirton_rce.toml --only mutants,coverage 
 # Flow through placement and its checks
 step place          make place THREADS="$THREADS" RUN=ci
 step floorplan      make check-floorplan RUN=ci
+step floorplan-self make check-floorplan-selftest RUN=ci
 step early          make early RUN=ci
 step checksums      make stage-checksums-selftest RUN=ci
 
