@@ -601,7 +601,7 @@ logic, equiv and crossing checks, the copies of each wide gate against its
 enable, the balance against hold at FF on sign-off's parasitics, and the
 stage checksum against deliberate changes to a database. Its findings are
 listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
-(d1 with copied gates, d2 with copied gates and spares), and c1 and c2 two clean builds of the candidate flow (*release 2.0 runs* record).
+(d1 with copied gates, d2 with copied gates and spares), c1 and c2 two clean builds of the candidate flow, and r1 and r2 the two clean builds of the release commit (*release 2.0 runs* record).
 
 .. list-table:: Table 4. Findings on the release 2.0 plan
    :header-rows: 1
@@ -640,21 +640,21 @@ listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
      - Each SRAM clock pin's tap place counts as a logic cell when groups
        are added, and ``check-spares`` runs on the final database in
        ``make signoff``.
-     - ``check-spares`` on the final database of runs d2, c1 and c2.
+     - ``check-spares`` on the final database of runs d2, c1, c2, r1 and r2.
    * - V4
      - The shift simulation stops when the netlist holds more scan flops
        than the chains list (12,469 against 12,365 with 52 groups).
      - high
      - ``spare_*`` flops are left out of that count.
      - Shift simulation of a stitched netlist with 114 spare flops (16 of
-       16 chains) and of runs c1 and c2.
+       16 chains) and of runs c1, c2, r1 and r2.
    * - V5
      - The layout report counted spare cells into the cell total and spare
        flops into the register skew and latency.
      - moderate
      - Spare cells are counted apart, and spare flops' arrivals are given
        apart from the registers'.
-     - Layout report of runs c1 and c2.
+     - Layout report of runs c1, c2, r1 and r2.
    * - V6
      - Spare flops on the free clock could each need a leaf of their own,
        estimated at 0.15 to 0.3 mW against 0.05 mW.
@@ -662,7 +662,7 @@ listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
      - No change to the plan. The spare flops join the free registers'
        leaves (657 leaves in run d2 against 651 in d1). The power split
        gives their share.
-     - Power figures of runs c1 and c2.
+     - Power figures of runs c1, c2, r1 and r2.
    * - V7
      - The majority rule gave one fabric group where a neighbour had 364
        fabric registers within 25 um, and the map had no clock column.
@@ -685,7 +685,7 @@ listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
      - The allocation gate and, after run d1 showed their enables from
        ``mem_wr_ready`` falling to +5.9 ps, the memory port queue gates stay
        whole.
-     - Tree stage of run d1 before and after; setup of runs c1 and c2.
+     - Tree stage of run d1 before and after; setup of runs c1, c2, r1 and r2.
    * - V10
      - Copies made at the tree stage would split 313 shift pairs across
        trunk ends, because the chains are stitched earlier.
@@ -701,8 +701,11 @@ listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
      - The copies lower the latest branch at the tree stage. The balance
        takes release 1.1's insertion as its limit, may speed late branches by
        size, and fails if the insertion comes out above its start and limit
-       (run d1c: 351.7 to 348.9 ps, skew 45.5 to 37.3 ps).
-     - Balance report and layout report of runs c1 and c2.
+       (run d1c: 351.7 to 348.9 ps, skew 45.5 to 37.3 ps). It plans the
+       latest register 12 ps under that limit, since its delay buffers came
+       out up to 6 ps later than planned (release run r1: 357.9 to 345.5
+       ps, skew 50.1 to 35.7 ps).
+     - Balance report and layout report of runs c1, c2, r1 and r2.
    * - V12
      - Delayed branches raise capture clocks at FF: 22 shift endpoints fell
        under +5 ps in a model, and up to 168 data endpoints were at risk.
@@ -711,14 +714,14 @@ listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
        hold at SS and FF, and moves a clock earlier only as far as the paths
        it launches hold. The hold ECO after it repairs what falls under its
        margins (run d1c: 127 buffers, 1,719 in the block).
-     - Hold table of runs c1 and c2.
+     - Hold table of runs c1, c2, r1 and r2.
    * - V13
      - Rerouting only the touched nets cannot hold, and the figures after
        the balance are not the final ones.
      - moderate
      - Unchanged cells are locked around legalization, and the record takes
        the layout report on the final database.
-     - Layout report of runs c1 and c2.
+     - Layout report of runs c1, c2, r1 and r2.
    * - V14
      - A DEF checksum misses global-route guides and ``dont_touch``: both
        changed on 8_grt.odb without changing the DEF's checksum.
@@ -731,7 +734,7 @@ listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
      - moderate
      - The mirroring pass runs in its own session, and the stages save
        their database before it, so the checksums tell it apart.
-     - Runs d1 and d2 (equal through the tree stage), runs c1 and c2.
+     - Runs d1 and d2 (equal through the tree stage), runs c1, c2, r1 and r2.
    * - V16
      - ``THREADS`` was in no stage key, so a build at another thread count
        reused stages.

@@ -41,6 +41,14 @@ that decided something. Every run used ``THREADS=8``.
    d1e     4b6f5f8     d1c with the setup rule in the balance: the same
                        skew; its queue gate enable still fell to +55.0 ps
    c1, c2  4b6f5f8     two clean builds with ``make signoff``, section 6
+   c1m     fa954a2     the balance stage alone on c1's routed block, with a
+                       9 ps margin under the insertion limit, section 6
+   e1, e2  fa954a2     balance, ECO, final and ``make signoff``'s checks on
+                       copies of c1's build, margins of 9 and 12 ps:
+                       SIGNOFF PASS in both; skew 41.2 and 35.7 ps,
+                       section 7
+   r1, r2  3f0a508     the release: two clean builds with ``make
+                       signoff``, ``--release`` on r1, section 8
    ======  ==========  =====================================================
 
 2 Reproducible build
@@ -212,12 +220,12 @@ c1's abstract. ``make check-spares`` on c1's final database: 58 groups,
 1,102 cells, every logic cell within 20.2 um of a group, 986 gates and ties
 ``dont_touch``, 1,682 inputs on their own group's ties, 812 outputs free, 116
 flops in no chain (106 ``clk_core``, 10 ``clk_fabric``). Figure 1 marks the
-spare groups on c1's routed block (runs/spares_rel20.png), and the routed
-block is runs/route_rel20.png.
+spare groups (runs/spares_rel20.png, now release run r1's picture; c1 and
+r1 are equal through the route stage, so the groups stand alike).
 
 .. figure:: spares_rel20.png
 
-   Figure 1. Run c1's routed block, cells only, with the 58 spare groups
+   Figure 1. Run r1's routed block, cells only, with the 58 spare groups
    marked in green.
 
 The tree, from c1's layout report on ``signoff``'s SS extraction:
@@ -250,4 +258,164 @@ trial (run c1m) ran the balance stage alone on a copy of c1's routed
 database with that margin at 9 ps (``BALANCE_INSERTION_MARGIN=9`` on make's
 command line, the flow of 4b6f5f8 otherwise): its report gave 309.7 to 350.9
 ps, skew 41.2 ps, on the stage's own extraction. The hold ECO and the final
-stage of that trial were not awaited, so it has no sign-off figure.
+stage of that trial were not awaited, so it has no sign-off figure; run e1
+(section 7) ran them.
+
+7 Margin under the insertion limit
+==================================
+
+The balance stage sizes the tree towards an aim, then pads early branches
+with delay buffers, and plans no register later than release 1.1's
+insertion (354.1 ps) less ``BALANCE_INSERTION_MARGIN``. In c1 the latest
+register sat behind two of the stage's own delay buffers and came out 4.1
+ps later than planned, against a 5 ps margin. Runs e1 and e2 copied c1's
+build folder into clones of commit fa954a2 and ran ``make signoff
+THREADS=8`` with the margin at 9 and 12 ps on make's command line. The
+stage keys redid the balance, the ECO and the final stage only; every
+earlier stage is c1's. e1's balance stage equalled c1m's.
+
+.. table:: Table 4. Balance stage of c1, e1 and e2 (stage report at SS, then layout report on ``signoff``'s SS extraction)
+
+   ===================================  =======  =======  =======
+   Figure                               c1       e1       e2
+   ===================================  =======  =======  =======
+   Margin (ps)                          5        9        12
+   Aim after the rounds of sizes (ps)   343.7    340.7    340.3
+   Latest register allowed (ps)         349.1    345.1    342.1
+   Buffers resized, delay buffers       613, 39  620, 23  637, 18
+   Latest register, stage (ps)          352.5    350.9    345.5
+   Register skew, stage (ps)            42.8     41.2     35.7
+   Register skew, layout report (ps)    42.8     41.2     35.7
+   Insertion, layout report (ps)        352.5    350.9    345.5
+   Hold buffers                         1,760    1,767    1,762
+   Setup at SS, ``signoff`` (ps)        +56.7    +54.6    +54.9
+   Hold at FF, ``signoff`` (ps)         +6.8     +8.1     +8.5
+   ``power_mw``                         87.344   87.336   87.326
+   ``signoff``                          PASS 29  PASS 29  PASS 29
+   ===================================  =======  =======  =======
+
+With the larger margin the rounds of sizes aim lower as well, so the late
+branches take faster leaves and fewer early branches need delay buffers
+(394 delays refused for insertion, against 346 in c1). In e2 the latest
+register's path runs through three delay levels and the earliest's through
+one (layout report):
+
+.. code-block:: text
+
+   register      pin   trunk   delay    gate  middle    leaf    total
+   earliest      9.4   170.0    29.3    27.7    34.8    38.6    309.7
+   latest        9.4   170.1    61.9    32.3    36.1    35.8    345.5
+
+Setup at SS fell by 1.8 ps against c1, on the same enable path into the
+skid gate, and stays 2.4 ps above its bound. Commit 3f0a508 sets the margin
+to 12 ps.
+
+8 Release runs r1 and r2
+========================
+
+Commit 3f0a508 was cloned twice into empty folders beside the lock, with
+each clone's build folder new and empty, and ``make signoff THREADS=8`` ran
+once, uninterrupted, in each (r1 on seven cores, r2 on seven others, side
+by side): 104.5 and 104.6 minutes, of which the flow took 72.3 and 72.6.
+Both read SIGNOFF PASS with 29 checks passed, lock among them, and every
+project check passed:
+
+.. code-block:: text
+
+   make signoff THREADS=8 (clean clone of 3f0a508), summary, r1 and r2 alike:
+   PASS   flow           run to GDS in build/flow/signoff
+   PASS   gds-layers     no shape above M7
+   PASS   signoff        verdict below
+   PASS   layout-report  figures in build/flow/signoff/reports/layout.txt
+   PASS   hold-table     hold buffers by class in build/flow/signoff/reports/hold_table.txt
+   PASS   handoff        views and their checks in build/handoff/signoff
+   PASS   abstract       abstract SIZE and pins against release 1.1
+   PASS   spares         spare groups of the routed block
+   PASS   checksums      checksum of each stage in build/flow/signoff/checksums.txt
+   PASS   xprop          four-state run after reset
+   PASS   scan-shift     shift through every chain
+   SIGNOFF PASS kirton_rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both builds gave the same ``signoff`` figures (all but the bench's
+simulation time, which is a wall-clock figure) and the same layout report,
+and both equal run e2's. Their stage checksums are equal at all 14 stages,
+and the layout XOR finds their GDS files equal:
+
+.. code-block:: text
+
+   make compare-builds BUILD_A=<r1>/build/flow/signoff BUILD_B=<r2>/build/flow/signoff
+   same   synth, floorplan, pdn, scan, place-legal, place, stitch,
+          cts-repair, cts, grt, route, balance, eco, final
+   EQUAL 14 stages
+
+   make gds-xor GDS_A=<r1>/.../final.gds GDS_B=<r2>/.../final.gds
+   PASS gds_xor: 40 layers of kirton_rce equal
+
+Against c1 (commit 4b6f5f8), r1 is equal through the route stage and first
+differs at the balance stage, the one whose setting changed:
+
+.. code-block:: text
+
+   make compare-builds BUILD_A=<c1> BUILD_B=<r1>
+   same   synth ... route (11 stages)
+   DIFFER balance: first stage that differs; parts: COMPONENTS (60383 against 60362 lines), NETS, dump-GUIDE, dump-INSTANCE, dump-NET
+
+Figures of r1 (``signoff`` and the layout report on its SS extraction):
+
+.. code-block:: text
+
+   setup_slack_ns  0.054931  mem_rd_req_ready to u_mem_port.skid_gate.gate/ENA
+   hold_slack_ns   0.008452  FF; TT 0.014787, SS 0.022385, both modes
+   power_mw        87.326    standard cells 11.43 mW: clock 2.78, sequential 5.27,
+                             combinational 3.38, leakage 0.04; spare cells 0.118 mW
+   clock_slew_ps   54.463    TT
+   port skew       clk_core 14.5 ps (at most 58.8), clk_fabric 25.7 ps (at most 200)
+   IR drop         VDD 1.40 %, VSS 1.26 %
+   cells=55161 spare_cells=1102 spare_area_um2=120.9 hold_buffers=1762
+   register pins   309.7 to 345.5 ps, skew 35.7 ps; SRAM pins 41.1 ps before the registers' mean
+   spare flops     clk_core 310.1 to 340.1 ps, clk_fabric 171.0 to 181.7 ps
+   clk_fabric      159.9 to 202.7 ps, skew 42.8 ps
+
+``make check-spares`` on r1's final database: 58 groups, 1,102 cells, 120.9
+um2, every logic cell within 20.2 um of a group, 986 gates and ties
+``dont_touch``, 1,682 inputs on their own group's ties, 812 outputs free,
+116 flops in no chain (106 ``clk_core``, 10 ``clk_fabric``). The abstract
+comparison built commit ed55767 through the power grid in each build and
+found SIZE 214.596 by 126.36, 1,018 pins and 1,601 pin shapes equal.
+Figure 1 and runs/route_rel20.png are r1's pictures.
+
+The floorplan check (``scripts/check_floorplan.tcl``) passed on r1's placed
+database. Before commit a1e6398 it read only placed databases, where no wire
+exists, and stopped on a routed one; its routed-wire test (segments and vias
+by the wire path iterator, patch rectangles from the wire's raw data) then
+passed on r1's final database as well: keep-out empty of cells, wires and
+pins, 1,016 pins on their edges and layers, clock pins within 3 um of their
+places. Its self-test refuses a segment across the keep-out and a patch that
+reaches 0.1 um into it from a wire 0.1 um outside, and passes the same patch
+cut short of the edge. The abstract's check counted 32 VDD and 33 VSS feed
+points on M7.
+
+``signoff run signoff/kirton_rce.toml --release``, from r1's clone beside
+the lock and on its build folder (``--out build/signoff/release``), read
+SIGNOFF PASS with 29 checks passed and none left unrun, in 1,022 s:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  equiv        6 of 6 items passed      (12394 of 12394 registers, 569 of 569 outputs)
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed      (99.682 % of lines, 98.904 % of branches)
+   PASS  mutants      2 of 2 items passed      (29 of 30, 18 of 20)
+   PASS  slack        36 of 36 items passed
+   PASS  goals        5 of 5 items passed      (power_mw 87.326 at most 87.45)
+   PASS  record       17 of 17 items passed    (against c1's figures, within 2%)
+   SIGNOFF PASS kirton_rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of r1's ``make signoff`` run but for the bench's
+simulation time. ``signoff`` writes no record in a ``--release`` run, so
+``signoff run signoff/kirton_rce.toml --record`` then ran on r1's build
+folder from the same clone, and runs/signoff.csv holds what it wrote.
+
+Release 2.0 is commit 3f0a508.

@@ -199,3 +199,20 @@ figure was not reached.
   with ``BALANCE_INSERTION_MARGIN=9``: skew 41.2 ps and insertion 350.9 ps
   on the stage's own extraction; its ECO and final stage were not awaited
   (record in release_2_0.rst, section 6).
+* *e1 and e2 (release 2.0)*: copies of c1's build folder in clones of
+  commit fa954a2, with ``make signoff THREADS=8`` and
+  ``BALANCE_INSERTION_MARGIN`` at 9 (e1) and 12 (e2) on make's command
+  line; the stage keys redid balance, ECO and final only, side by side on
+  seven cores each. Both SIGNOFF PASS (29) and every own check passed. e1
+  equalled c1m at the balance stage: skew 41.2 ps, insertion 350.9 ps,
+  setup +54.6 ps at SS, hold +8.1 ps at FF. e2: skew 35.7 ps, insertion
+  345.5 ps, setup +54.9 ps, hold +8.5 ps, 1,762 hold buffers, ``power_mw``
+  87.326. Commit 3f0a508 takes the margin of 12 (record in
+  release_2_0.rst, section 7).
+* *r1 and r2 (release 2.0)*: ``make signoff THREADS=8`` in two clean clones
+  of commit 3f0a508, side by side, uninterrupted, 104.5 and 104.6 minutes:
+  SIGNOFF PASS (29) in both, every own check passed, equal at all 14 stages
+  and by a layout XOR, and equal in figures to e2. ``signoff run --release``
+  on r1's build: SIGNOFF PASS (29); ``signoff run --record`` on the same
+  build wrote runs/signoff.csv. Release 2.0 is commit 3f0a508 (record in
+  release_2_0.rst, section 8).

@@ -10,23 +10,24 @@ entry to the new frame by compare-and-swap. The block is implemented flat as
 `kirton_rce` in ASAP7 on a seven-layer stack (M1 to M7), with `clk_core` at
 850 MHz, `clk_fabric` at 250 MHz and 13 SRAM macros.
 
-![Routed block, release 2.0 candidate run c1 at 4b6f5f8](runs/route_rel20.png)
+![Routed block, release 2.0, run r1 at 3f0a508](runs/route_rel20.png)
 
 ## Sign-off state
 
 Release 2.0 is the block's next full layout: release 1.2's function with
 interrupt coalescing in the RTL (interface specification, section 8.5),
 built again from synthesis with spare cells, a reproducible flow and a
-second pass on the `clk_core` tree (doc/release_2_0.rst). Two clean builds
-of commit 4b6f5f8 (runs c1 and c2, one uninterrupted `make signoff
-THREADS=8` each, runs/release_2_0.rst) read **SIGNOFF PASS** with 29 checks
-passed, lock among them, gave the same figures, the same database at all
-14 stages and the same GDS by a layout XOR, and every project check passed.
-`signoff run signoff/kirton_rce.toml --release` on c1's build folder, from
-its clone beside the lock, read **SIGNOFF PASS** with 29 checks passed.
-Release 2.0 is **not released** yet: its register skew is 42.8 ps, 0.2 ps
-worse than release 1.1's 42.6 ps, which the change request counts as a miss
-to fix before release (runs/release_2_0.rst, section 6).
+second pass on the `clk_core` tree (doc/release_2_0.rst). **Release 2.0 is
+commit 3f0a508.** Two clean builds of that commit (runs r1 and r2, one
+uninterrupted `make signoff THREADS=8` each, runs/release_2_0.rst, section
+8) read **SIGNOFF PASS** with 29 checks passed, lock among them, gave the
+same figures, the same database at all 14 stages and the same GDS by a
+layout XOR, and every project check passed. `signoff run
+signoff/kirton_rce.toml --release` on r1's build folder, from its clone
+beside the lock, read **SIGNOFF PASS** with 29 checks passed, and the
+pending list is empty. runs/signoff.csv holds r1's figures. Of the change
+request's targets, `clk_core` insertion (345.5 ps against 330 ps) stays
+open after four attempts; every other target is met.
 
 Release 1.2 is commit 7ee18da, an ECO on release 1.1's routed database. It
 is **not signed off**: `signoff`'s equivalence check left 23 SECDED decoder
@@ -43,65 +44,72 @@ Release 1.0 (commit 0124743) stays as released.
 
 ## Release 2.0 targets
 
-The figures below are those of run c1 at commit 4b6f5f8, whose second
-build c2 gave the same figures. Slack, slew, power and IR are `signoff`'s;
+The figures below are those of the release run r1 at commit 3f0a508, whose
+second build r2 gave the same figures. Slack, slew, power and IR are `signoff`'s;
 the clock tree figures are the layout report's on `signoff`'s SS
 extraction, without derate.
 
-| Target | Limit | Release 1.1 (ed55767) | Release 1.2 (7ee18da) | Release 2.0 (run c1, 4b6f5f8) | State |
+| Target | Limit | Release 1.1 (ed55767) | Release 1.2 (7ee18da) | Release 2.0 (run r1, 3f0a508) | State |
 | --- | --- | --- | --- | --- | --- |
-| `signoff` | SIGNOFF PASS at `--release`, pending empty | PASS (29) | OPEN on equiv; FAIL at `--release` | SIGNOFF PASS in `make signoff` (both builds) and at `--release` (c1), 29 passed, pending empty | met |
-| Setup at SS | >= +52.5 ps | +57.5 ps | +54.6 ps | +56.7 ps (`mem_rd_req_ready` to the skid gate's enable) | met |
-| Hold, both modes | >= +5 ps at FF, >= 0 at SS and TT | +8.4 / +15.8 / +25.4 ps | +8.2 / +15.1 / +22.7 ps | +6.8 / +12.9 / +23.7 ps at FF / TT / SS | met |
-| Routed logic cells, spares apart | <= 55,500 | 55,033 | 55,033 and 296 added | 55,180 | met |
+| `signoff` | SIGNOFF PASS at `--release`, pending empty | PASS (29) | OPEN on equiv; FAIL at `--release` | SIGNOFF PASS in `make signoff` (both builds) and at `--release` (r1), 29 passed, pending empty | met |
+| Setup at SS | >= +52.5 ps | +57.5 ps | +54.6 ps | +54.9 ps (`mem_rd_req_ready` to the skid gate's enable) | met |
+| Hold, both modes | >= +5 ps at FF, >= 0 at SS and TT | +8.4 / +15.8 / +25.4 ps | +8.2 / +15.1 / +22.7 ps | +8.5 / +14.8 / +22.4 ps at FF / TT / SS | met |
+| Routed logic cells, spares apart | <= 55,500 | 55,033 | 55,033 and 296 added | 55,161 | met |
 | Spare cells | every logic cell within 25 um of a group | -- | -- | 58 groups (24 on the lattice, 34 added), 1,102 cells, 120.9 um2; 116 flops, 106 on `clk_core` and 10 on `clk_fabric`, in no chain; worst logic cell 20.2 um from a group (`make check-spares` on the final database); picture runs/spares_rel20.png | met |
-| `power_mw` (goal) | <= 87.45 mW | 87.349 | 87.365 | 87.344; standard cells 11.45 mW: clock 2.80, sequential 5.27, combinational 3.38, leakage 0.04; spare cells 0.118 mW (their flops' clock pins), over the 0.05 mW allowed for them | met; spares over their share |
-| `clk_core` insertion | <= 330 ps; never above 354.1 | 354.1 ps | 354.2 ps | 352.5 ps | **open** (target), bound met |
-| `clk_core` register skew | <= 40 ps; never above 42.6 | 42.6 ps | 42.5 ps | 42.8 ps (50.1 before the balance stage) | **missed**, 0.2 ps over release 1.1 |
-| Hold buffers | <= 2,000; never above 2,097 | 2,046 | 2,097 | 1,760 | met |
-| Spare flops' arrival | reported apart | -- | -- | `clk_core` 310.0 to 343.1 ps, `clk_fabric` 171.0 to 181.7 ps | reported |
+| `power_mw` (goal) | <= 87.45 mW | 87.349 | 87.365 | 87.326; standard cells 11.43 mW: clock 2.78, sequential 5.27, combinational 3.38, leakage 0.04; spare cells 0.118 mW (their flops' clock pins, `signoff`'s instance power table), over the 0.05 mW allowed for them | met; spares over their share |
+| `clk_core` insertion | <= 330 ps; never above 354.1 | 354.1 ps | 354.2 ps | 345.5 ps | **open** after four attempts (target), bound met |
+| `clk_core` register skew | <= 40 ps; never above 42.6 | 42.6 ps | 42.5 ps | 35.7 ps (50.1 before the balance stage) | met |
+| Hold buffers | <= 2,000; never above 2,097 | 2,046 | 2,097 | 1,762 | met |
+| Spare flops' arrival | reported apart | -- | -- | `clk_core` 310.1 to 340.1 ps, `clk_fabric` 171.0 to 181.7 ps | reported |
 | `clk_fabric` | reported | 166.4 to 194.9 ps, skew 28.5 | 163.9 to 195.3 ps, skew 31.4 | 159.9 to 202.7 ps, skew 42.8 ps | reported |
 | Clock pin slew at TT | <= 60 ps | 55.1 ps | 55.1 ps | 54.5 ps | met |
-| Port skew | 5% of the period | 16.5 ps | 17.9 ps | 15.1 ps (`clk_core`, SS) | met |
+| Port skew | 5% of the period | 16.5 ps | 17.9 ps | 14.5 ps (`clk_core`, SS; `clk_fabric` 25.7 ps against 200 ps) | met |
 | IR, SLVT, M8/M9 | <= 3%; <= 32%; 0 shapes | 1.40%; 0%; 0 | 1.40%; 0%; 0 | VDD 1.40%, VSS 1.26%; 0%; 0 (own script) | met |
+| Electrical limits, port budgets | Liberty and SDC limits; port budgets as 1.1 | met | met | 0 pins over slew or capacitance at SS, TT and FF in both modes (worst slew 0.269 ns against 0.32 ns); every port path meets setup and hold (`signoff` slack, 36 of 36 items) | met |
+| Floorplan | keep-out, pin edges, clock pins, M7 feed points | met | met | floorplan check passes on r1's placed database and, with the routed-wire test of commit a1e6398 (after the release), on its routed database: keep-out empty of cells, wires and pins, 1,016 pins on their edges and layers, clock pins within 3 um of their places; the abstract's check: VDD 32 and VSS 33 feed points on M7 | met |
+| Scan chains | 16, one domain each, balanced within 10%, each shifts | 16 | 16 | 15 `clk_core` chains of 780 to 781 flops, one `clk_fabric` chain of 682; the shift run passes 16 of 16 chains (`make scan-shift`) | met |
+| Four-state reset | runs from X | passes | passes | `make xprop` passes both resets together, each alone and the minimum length | met |
+| Hand-off views | made and checked | made | made | `make handoff`: every view made and checked, the spare-cell map among them | met |
+| `frame_cycles`, redirect | 128; within 3 core cycles | 128; 3 cycles | 128 | 128 (130 cold, `signoff` goal); the redirect answer is checked on every lookup of the bench runs, which pass | met |
 | Drop-in for 1.1 | same ports, pins, die and core | -- | -- | abstract equal to commit ed55767's: SIZE 214.596 by 126.36, 1,018 pins and 1,601 pin shapes (`make compare-abstract`, both builds) | met |
-| Reproducible | equal databases at every stage, equal GDS | rebuilds differed at the tree stage | -- | c1 and c2 equal at all 14 stages (stage checksums), GDS equal on all 40 layers (layout XOR), the same `signoff` figures; the mirroring pass runs in a session of its own (runs/release_2_0.rst, section 2) | met |
+| Reproducible | equal databases at every stage, equal GDS | rebuilds differed at the tree stage | -- | r1 and r2 equal at all 14 stages (stage checksums), GDS equal on all 40 layers (layout XOR), the same `signoff` figures; the mirroring pass runs in a session of its own (runs/release_2_0.rst, section 2) | met |
 | Testbench | every run on RTL and netlists, coalescing with two seeds | 12 of 12 | patched bench | bench 16 of 16 items (12 runs, the coalescing run in two of them, seeds 2 and 1), gatesim 24 of 24 | met |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7%, 98.9%; 29, 18 | passes | 99.7% of lines, 98.9% of branches; mutants pass with three survivors (in the walker, the scheduler and the back-pointer cache) | met |
 | Review | findings with fixes and covering runs | C1 to C13 | E1 to E11, A1 to A14 | V1 to V18 (doc/design_review.rst, section 5) | met |
 
 Open in release 2.0:
 
-- Register skew 42.8 ps against release 1.1's 42.6 ps and the 40 ps target.
-  Attempts: the copied FIFO word and record gates (tree stage aim 372.4 to
-  353.4 ps at placement), the balance stage with its limit at the run's own
-  insertion (run d1b, 45.5 to 45.4 ps), and the balance with release 1.1's
-  insertion as limit and the hold ECO repairing the hold that it uses (d1c,
-  45.5 to 37.3 ps without spare cells; c1, 50.1 to 42.8 ps with them). The
-  ends are single registers: the latest in the scheduler's allocation gate,
-  whose 111 registers span 161 um behind one gate kept whole for its
-  enable's setup, and the earliest on branches that the balance may not
-  delay further for hold. In c1 the latest register sits behind two of the
-  balance's own delay buffers, which came out 4.1 ps later than planned,
-  against the stage's 5 ps margin under release 1.1's insertion. Not yet
-  released for this; the next attempt is a larger margin. A trial of the
-  balance stage alone on c1's routed block with a 9 ps margin (run c1m)
-  read 41.2 ps of skew and 350.9 ps of insertion on the stage's own
-  extraction, without its ECO or a sign-off run.
-- `clk_core` insertion 352.5 ps against 330 ps (better than release 1.1's
-  354.1 ps); same attempts and cause.
-- Setup at SS is +56.7 ps, 4.2 ps above its bound, on an enable from an
+- `clk_core` insertion 345.5 ps against the 330 ps target, 8.6 ps better
+  than release 1.1's 354.1 ps; listed after four attempts, as the change
+  request allows. The attempts: the copied FIFO word and record gates (tree
+  stage aim 372.4 to 353.4 ps at placement), the balance stage limited at
+  the run's own insertion (run d1b), the balance limited at release 1.1's
+  insertion (d1c, c1: 352.5 ps), and the same limit with a 12 ps margin
+  (e2, r1: 345.5 ps). The cause is the trunk: in r1 the pin and the root
+  with its four trunk levels take 179.5 ps before any branch begins, for
+  the earliest and the latest register alike, and the latest register's
+  branch then passes three delay levels (61.9 ps). The balance stage slows
+  early branches and resizes late ones; it does not rebuild the trunk,
+  which the tree stage lays out, and that is where a further attempt would
+  start.
+- Setup at SS is +54.9 ps, 2.4 ps above its bound, on an enable from an
   input port (`mem_rd_req_ready` to the skid gate), like the memory port
-  queue gates that now take a delay buffer ahead of their clock pin.
-- The spare flops draw 0.118 mW of clock power, over the 0.05 mW that the
-  change request set aside for spare cells; the block's total meets its
-  goal because the balance stage's smaller buffers gave back 0.2 mW.
+  queue gates that now take a delay buffer ahead of their clock pin. The
+  12 ps margin cost 1.8 ps of it against c1.
+- The spare flops draw 0.118 mW, over the 0.05 mW that the change request
+  set aside for spare cells; the block's total meets its goal because the
+  balance stage's smaller buffers give back more.
 - `clk_fabric` skew rose from 28.5 to 42.8 ps with the coalescing flops and
   eight spare flops on the stock tree; it has no bound.
 - The balance stage repeats about 15 lines of the hold ECO's reroute
   sequence (flow/balance.tcl and flow/eco.tcl, found by the duplicates
-  tool); both stay as the candidate runs used them. The ECO scripts of
+  tool); both stay as the release runs used them. The ECO scripts of
   release 1.2 that repeated the flow left the build with the ECO.
+
+The register skew, open in the candidate runs c1 and c2 at 4b6f5f8 (42.8
+ps, 0.2 ps over release 1.1), closed with the balance stage's margin under
+the insertion limit raised from 5 to 12 ps: 35.7 ps in runs e2, r1 and r2
+(runs/release_2_0.rst, sections 7 and 8).
 
 ## Release 1.2 targets
 
@@ -259,6 +267,18 @@ um. Release 1.1 changes no RTL.
 
 The block is one flat level, so the flat timing script across a hierarchy
 does not apply.
+
+## Release 2.0
+
+| Item | Value |
+| --- | --- |
+| Commit | 3f0a508 |
+| Run | r1 and r2: `make signoff THREADS=8` in two clean clones of 3f0a508, side by side, then `signoff run signoff/kirton_rce.toml --release` on r1 beside the lock (runs/release_2_0.rst, section 8) |
+| Verdict | SIGNOFF PASS in both builds (29 passed) and at `--release` (29 passed); r1 and r2 equal at all 14 stages and by a layout XOR |
+| What is new | interrupt coalescing in the RTL (release 1.2's function, `ID[15:8]` 8'h02); 58 spare-cell groups with a spare-cell map among the views; a reproducible flow (the mirroring pass in a session of its own, stage checksums); copied clock gates and a routed balance stage on the `clk_core` tree |
+| Pins and views | a drop-in replacement for release 1.1: the same ports, pins, die and core (abstract compared with commit ed55767's); the views of release 1.1 and the spare-cell map (`make handoff`, build/handoff/signoff) |
+| Before and after (1.1 to 2.0) | setup at SS +57.5 to +54.9 ps; hold at FF +8.4 to +8.5 ps; hold buffers 2,046 to 1,762; routed logic cells 55,033 to 55,161 with coalescing, spares apart; `clk_core` 311.6 to 354.1 ps (skew 42.6) to 309.7 to 345.5 ps (skew 35.7); `power_mw` 87.349 to 87.326 |
+| Still open | `clk_core` insertion 345.5 ps against 330 ps; the spare flops' power over their share; the items listed under the release 2.0 targets |
 
 ## Release 1.2
 
