@@ -27,7 +27,9 @@ signoff/kirton_rce.toml --release` on r1's build folder, from its clone
 beside the lock, read **SIGNOFF PASS** with 29 checks passed, and the
 pending list is empty. runs/signoff.csv holds r1's figures. Of the change
 request's targets, `clk_core` insertion (345.5 ps against 330 ps) stays
-open after four attempts; every other target is met.
+open after four attempts; every other target is met, with the spare flops
+drawing 0.118 mW of the 0.05 mW set aside for spare cells inside the met
+`power_mw` goal.
 
 Release 1.2 is commit 7ee18da, an ECO on release 1.1's routed database. It
 is **not signed off**: `signoff`'s equivalence check left 23 SECDED decoder
@@ -38,7 +40,7 @@ its plan is doc/eco_coalescing.rst. Release 2.0 takes its function into the
 RTL, and its equivalence check compares with 2.0's own synthesis, so the
 'tool:' row of release 1.2 is gone from signoff/pending.
 
-Release 1.1 is commit ed55767, the last released layout: **SIGNOFF PASS**
+Release 1.1 is commit ed55767, the layout released before 2.0: **SIGNOFF PASS**
 in `make signoff` (28 checks) and at `--release` (29), runs/release_1_1.rst.
 Release 1.0 (commit 0124743) stays as released.
 
