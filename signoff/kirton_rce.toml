@@ -132,24 +132,21 @@ reason = "completion records, read by the fabric only below the write pointer se
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.enable_f", "u_ahb_slave.ack_f", "u_ahb_slave.fabric_in_reset_f"]
+from   = ["u_ahb_slave.enable_f", "u_ahb_slave.ack_f", "u_ahb_slave.fabric_in_reset_f", "u_ahb_slave.release_req_f"]
 to     = ["u_scheduler.u_fabric_sync.meta*"]
-reason = "CTRL.ENABLE, the reset acknowledgement and fabric in reset, levels into the core domain"
+reason = "CTRL.ENABLE, the reset acknowledgement, fabric in reset and the RELEASE request, levels into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_scheduler.reset_req_c", "u_scheduler.idle_c", "u_scheduler.core_in_reset_c"]
+from   = ["u_scheduler.reset_req_c", "u_scheduler.idle_c", "u_scheduler.core_in_reset_c", "u_scheduler.release_ack_c"]
 to     = ["u_ahb_slave.u_core_sync.meta*"]
-reason = "reset request, IDLE and core in reset, levels into the fabric domain"
-
-# ARENA_BASE is static by the register map. Listed as qualified, so the
-# structure behind that rule is checked as well.
+reason = "reset request, IDLE, core in reset and the RELEASE acknowledgement, levels into the fabric domain"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.arena_base_f*"]
-to     = ["u_scheduler.arena_base*"]
-reason = "ARENA_BASE is writable only after ENABLE has been low for 8 fabric cycles with IDLE set, and the core takes it with a MOVE, which needs the synchronized ENABLE"
+to     = ["u_scheduler.arena_base_c*"]
+reason = "ARENA_BASE changes only while ENABLE is 0, by a write or by the fabric reset that clears ENABLE on the same edge; the core copy is clock-gated by the synchronized ENABLE at 0, and a take, which needs it at 1, reads the copy and never the fabric register"
 
 # ----------------------------------------------------------------------------
 # Goals
