@@ -483,7 +483,9 @@ A list must end in a chunk with LAST set. A cyclic list is never finished.
 
 Chunk words are held in a read-only cache of 256 sets of four ways. Firmware
 must post an INVALIDATE command (section 8.3) after it changes any list in
-memory and before it posts a MOVE that uses that list. The cache is cleared
+memory and before it posts a MOVE that uses that list. The cache does not
+tell arenas apart, so an INVALIDATE must also follow every change of
+``ARENA_BASE``, by a write or by a fabric reset, before the next MOVE. The cache is cleared
 after every core reset. Its contents are not otherwise visible.
 
 8 Registers
@@ -506,8 +508,9 @@ the access has no effect. An access is answered with ERROR when:
 
 * it is not a word access, or its address is not in Table 10;
 * it writes ``ARENA_BASE`` while writes to it are not permitted (section 8.2);
-* it writes ``DESC_PUSH`` while the descriptor FIFO is full, while
-  ``STATUS.CORE_RESET`` is 1, or with a reserved opcode;
+* it writes ``DESC_PUSH`` with a MOVE or an INVALIDATE while the descriptor
+  FIFO is full, with any opcode while ``STATUS.CORE_RESET`` is 1, or with a
+  reserved opcode;
 * it writes ``CPL_POP`` while the completion FIFO is empty.
 
 Writes to read-only registers are ignored and answered OKAY. Reads of
@@ -570,7 +573,8 @@ on write.
 ``ARENA_BASE`` may be written only while ENABLE has been 0 for at least 8
 ``clk_fabric`` cycles and IDLE is 1. Any other write to it is answered with
 ERROR and ignored. The core takes the arena base with each MOVE, so a walk
-keeps its arena through a fabric reset.
+keeps its arena through a fabric reset. The base that a MOVE takes is the
+value that ``ARENA_BASE`` held when ENABLE was last set to 1.
 
 The ``CPL_*`` registers show the record at the head of the completion FIFO,
 and read 0 when it is empty. ``irq`` follows section 8.5.
@@ -581,10 +585,11 @@ Before release 1.2, offset 0x054 was unmapped and answered with ERROR, and
 8.3 Descriptors
 ---------------
 
-A write to ``DESC_PUSH`` pushes one descriptor, made of the opcode and entry
-in the written value and the six ``DESC_*`` staging registers, into the
-descriptor FIFO. The staging registers keep their values. The opcodes are
-listed in Table 11.
+A write to ``DESC_PUSH`` with a MOVE or an INVALIDATE pushes one descriptor,
+made of the opcode in the written value and the six ``DESC_*`` staging
+registers, into the descriptor FIFO. The staging registers keep their values.
+A RELEASE, whose entry is in the written value, does not enter the FIFO
+(section 9.2). The opcodes are listed in Table 11.
 
 .. table:: Table 11. Descriptor opcodes
 
@@ -601,7 +606,8 @@ listed in Table 11.
    ======  ==============  ======================================================
 
 The core takes descriptors in order while ENABLE is 1, and takes none while it
-is 0. Frames already in motion continue either way.
+is 0. A RELEASE takes effect either way, and frames already in motion
+continue.
 
 8.4 Completion records
 ----------------------
@@ -689,9 +695,9 @@ Descriptors are taken in order. A MOVE is taken only when:
   (held entries included).
 
 A MOVE that fails the last condition is held at the head of the queue until
-the conflicting entry frees, and descriptors behind it wait. Firmware must
-therefore post the RELEASE of an entry held by a list error before any MOVE
-that names one of its frames. A MOVE whose source equals its destination
+the conflicting entry frees, and descriptors behind it wait. An entry held by
+a list error frees only by its RELEASE, which does not wait in the queue, so a
+MOVE held by such an entry proceeds once firmware has released the entry. A MOVE whose source equals its destination
 takes no entry and needs only room for its record. It writes its record with
 SAME_FRAME and entry 0 at once.
 
@@ -700,8 +706,11 @@ fill is pending. The core then clears all 256 tag rows before it takes the
 next descriptor, so no later walk can hit a word cached before the
 INVALIDATE.
 
-A RELEASE is taken at once. If its entry is held by a list error, the entry
-retires ``RETIRE_GUARD`` cycles later. Otherwise it has no effect.
+A RELEASE passes every descriptor that waits in the queue, whether ENABLE is 1
+or 0, and reaches the core within 4 ``clk_core`` cycles of the end of its
+data phase. If its entry is held by a list error, the entry retires
+``RETIRE_GUARD`` cycles later. Otherwise it has no effect, as has a RELEASE of
+an entry whose release is already in progress.
 
 9.3 Copy errors
 ---------------
@@ -742,6 +751,8 @@ resource.
                                                    the copy's write
    two descriptors naming one frame                the second is held until the
                                                    first's entry frees (section 9.2)
+   RELEASE and a MOVE held at the head of the      the RELEASE passes the MOVE
+   queue                                           (section 9.2)
    descriptor with source equal to destination     record with SAME_FRAME, no entry
    INVALIDATE and a walk in progress               the INVALIDATE waits for the walk
    last swap answer and a lookup of the source     answered by the entry up to

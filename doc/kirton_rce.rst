@@ -59,7 +59,10 @@ because every other input of the sequencer is constant while both resets are
 held. For a core reset alone
 every phase code leads on, and the timer is cleared while the synchronized
 ``rst_core_n`` is high and saturates at ``DRAIN_LIMIT``, so the sequence ends
-from any start state.
+from any start state. The record machine takes an entry's ordinary report
+only in the run and drain steps. From the abandon sweep on, a retirement
+guard that runs out gives no second record to an entry that already has its
+abandon record.
 
 The other sequencer registers follow the phase. ``reset_req_c``,
 ``core_in_reset_c``, ``desc_flush``, ``cpl_clear`` and the unit reset copies
@@ -93,18 +96,32 @@ The crossings are listed in Table 2. Each uses one scheme.
    ==============================  ============  =================================
    Crossing                        Direction     Scheme
    ==============================  ============  =================================
-   descriptor FIFO, 4 x 110 bits   fabric, core  Gray pointers through two-stage
+   descriptor FIFO, 4 x 106 bits   fabric, core  Gray pointers through two-stage
                                                  synchronizers, data qualified by
                                                  the synchronized pointer
    completion FIFO, 16 x 192 bits  core, fabric  the same
    CTRL.ENABLE                     fabric, core  two-stage synchronizer
-   ARENA_BASE                      fabric, core  static while a walk can use it,
-                                                 enforced by the register map
+   ARENA_BASE                      fabric, core  core copy clock-gated by the
+                                                 synchronized ENABLE at 0, taken
+                                                 by each walk at its MOVE
+   RELEASE, one request per entry  fabric, core  four-phase handshake, two-stage
+                                                 synchronizers both ways
    reset request, IDLE, core in    core, fabric  two-stage synchronizers
    reset
    acknowledgement, fabric in      fabric, core  two-stage synchronizers
    reset
    ==============================  ============  =================================
+
+``ARENA_BASE`` changes only while ENABLE is 0, by a write, which the register
+map allows only after ENABLE has been 0 for 8 fabric cycles, or by a fabric
+reset, which clears ENABLE on the same edge. The core copy loads only while
+the synchronized ENABLE is 0, when no descriptor can be taken, so a take
+always reads a settled copy. A MOVE taken in the core cycles before a fabric
+reset is seen still takes the old base, and a walk in progress keeps its own.
+The copy has no reset, because
+a core reset alone leaves ENABLE set. A RELEASE request stays up until its
+acknowledgement is seen, and a RELEASE of an entry whose handshake is still
+in progress is dropped, since that entry is already being released.
 
 The error counters travel in the completion record, so no counter crosses on
 its own. Interrupt coalescing reads CPL_COUNT and CPL_VALID from the
@@ -226,7 +243,11 @@ bank of their beat at the row of their slot. A line whose two beats have
 arrived joins the drain queue. The drain reads bank 0 and then bank 1 on
 successive cycles, re-encodes both beats, inverts ``POISON_MASK`` in the check
 byte of each uncorrectable word, and writes the line with the tag {entry,
-line}. A slot is freed when its second beat leaves the buffer.
+line}. A slot is freed when its second beat leaves the buffer. Each beat
+carries a poison flag through the memory port's write queue, and the port
+reports every poisoned beat that the fabric accepts, which sets the entry's
+POISONED flag. A line that was read but dropped by a core reset therefore
+never marks its frame.
 
 At one line every two cycles the read response channel and the write channel
 are both fully busy, which gives one frame per 128 cycles. A slot is held
@@ -237,7 +258,8 @@ few cycles of fill and drain, so 64 slots cover read latencies of up to about
 4.3 Walk
 --------
 
-The walker keeps one walk for each tracker entry. It looks up each chunk word
+The walker keeps one walk for each tracker entry, with the arena base that
+its MOVE took. It looks up each chunk word
 in the cache and reads a chunk from memory on a miss, into one of four
 staging lines. A chunk read is issued only against a free staging line, so a
 chunk response never has to wait. Words 1 to *c* of each chunk become swap

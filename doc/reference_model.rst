@@ -148,8 +148,9 @@ until the specification settles them.
   never LIST_ERROR, because the entry was not yet held.
 * No descriptor is taken once the drain has begun, and an entry whose
   retirement conditions are met during the drain retires with a normal record.
-* A MOVE that names a held frame blocks a RELEASE posted behind it, so
-  firmware must post the RELEASE first. The model keeps this order.
+* A RELEASE does not enter the descriptor FIFO. The model applies it in the
+  write, so it passes a MOVE held at the head by the held entry's frames,
+  and a full FIFO does not refuse it.
 * The word counts of a record exclude cache hits, so they depend on the
   cache's set mapping and replacement. The model's counts match the RTL's
   only where the hit pattern is the same, for example on the first walk of a
@@ -209,6 +210,7 @@ The tests that cover the main rules are listed in Table 2.
    ``test_fabric_reset_keeps_the_completion_fifo``         section 3.3
    ``test_both_resets_skip_the_drain``                     section 3.4
    ``test_two_descriptors_naming_one_frame``               section 9.2
+   ``test_release_passes_a_held_move``                     section 9.2
    ``test_same_frame_record``                              section 9.2
    ``test_host_write_racing_the_copy``                     section 5.3
    ``test_retirement_follows_last_swap``                   section 5.4

@@ -780,8 +780,6 @@ class KirtonRce:
             return ERROR
         if self.handshake:
             return ERROR
-        if len(self.descriptor_fifo) >= DESC_FIFO_DEPTH:
-            return ERROR
         registers = self.registers
         descriptor = Descriptor(
             opcode=opcode,
@@ -790,6 +788,18 @@ class KirtonRce:
             destination=registers[Reg.DESC_DST_LO] | (registers[Reg.DESC_DST_HI] << 32),
             head=registers[Reg.DESC_HEAD_LO] | (registers[Reg.DESC_HEAD_HI] << 32),
         )
+
+        # A RELEASE passes the queue, whether ENABLE is set or not
+        if opcode == Opcode.RELEASE:
+            self._log("take", descriptor=descriptor)
+            if descriptor.entry < self.tracker_depth:
+                entry = self.entries[descriptor.entry]
+                if entry is not None and entry.held and entry.release_at is None:
+                    entry.release_at = self.cycle + RETIRE_GUARD
+            return OKAY
+
+        if len(self.descriptor_fifo) >= DESC_FIFO_DEPTH:
+            return ERROR
         self.descriptor_fifo.append(descriptor)
         self._log("push", descriptor=descriptor)
         return OKAY
@@ -985,15 +995,6 @@ class KirtonRce:
             self.cache.clear()
             self.cache_clear_until = self.cycle + CACHE_SETS
             self._log("take", descriptor=descriptor)
-            return
-
-        if descriptor.opcode == Opcode.RELEASE:
-            self.descriptor_fifo.popleft()
-            self._log("take", descriptor=descriptor)
-            if descriptor.entry < self.tracker_depth:
-                entry = self.entries[descriptor.entry]
-                if entry is not None and entry.held and entry.release_at is None:
-                    entry.release_at = self.cycle + RETIRE_GUARD
             return
 
         free = [i for i, entry in enumerate(self.entries) if entry is None]

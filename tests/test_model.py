@@ -843,16 +843,31 @@ def test_release_of_a_free_entry_has_no_effect():
     assert not bench.rce.completion_fifo
 
 
-def test_move_ahead_of_release_waits_for_ever():
-    # A MOVE naming a held frame is held at the head, so a RELEASE posted
-    # behind it is never taken.
+def test_release_passes_a_held_move():
+    # A MOVE naming a held frame waits at the head, with the FIFO full behind
+    # it. The RELEASE passes them, and the MOVE then proceeds.
     bench = held_bench()
+    rce = bench.rce
     record = bench.pop()
-    bench.post_move(FRAME_B, FRAME_E)
+    bench.remap.update({12: FRAME_B, 13: FRAME_B, 14: FRAME_B})
+    bench.put_chunk(0x30, [])
+    bench.post_move(FRAME_B, FRAME_E, head=0x30)
+    for frame in (FRAME_C, FRAME_D, FRAME_F):
+        bench.fill_frame(frame, 3)
+        bench.post_move(frame, frame + 0x100, head=0x30)
+    assert len(rce.descriptor_fifo) == DESC_FIFO_DEPTH
+    bench.run(500)
+    assert rce.entries[record.entry].held
+    assert len(rce.descriptor_fifo) == DESC_FIFO_DEPTH
     bench.post(Opcode.RELEASE, entry=record.entry)
-    bench.run(3000)
-    assert len(bench.rce.descriptor_fifo) == 2
-    assert bench.rce.entries[record.entry].held
+    release = bench.taken(opcode=Opcode.RELEASE)[0]
+    bench.run(RETIRE_GUARD + 2)
+    assert rce.entries[record.entry] is None or not rce.entries[record.entry].held
+    assert bench.event_cycles("retire")[-1] == release + RETIRE_GUARD
+    bench.wait_records(4)
+    flags = [bench.pop().flags for _ in range(4)]
+    assert flags == [Flag.NONE] * 4
+    assert not rce.descriptor_fifo
 
 
 # ============================================================================
