@@ -205,8 +205,13 @@ must hold.
                                       ``clk_core`` cycles                 *q* + 3 of ``clk_fabric``
    ================  ===============  ==================================  ============================
 
-The resets are applied either alone, so that neither overlaps the other, or
-together. Power-up requires a reset of both domains.
+The resets are applied either alone or together. Together means that both
+are low at once for at least 8 ``clk_fabric`` cycles and 16 ``clk_core``
+cycles before ``rst_core_n`` rises, ``rst_core_n`` is held for at least its
+minimum length, and ``rst_fabric_n`` is released no earlier than 8
+``clk_fabric`` cycles after ``rst_core_n`` rises. Alone means that each is
+asserted at least 8 ``clk_fabric`` cycles and 16 ``clk_core`` cycles after the
+other is released. Power-up requires a reset of both domains.
 
 A core reset alone runs a drain before the core logic is reset, because the
 memory fabric and the remap pipeline are not reset with the block and may
@@ -215,14 +220,12 @@ ready high and answers the lookups already accepted, for at most
 ``DRAIN_LIMIT`` (4,128) cycles. Firmware must stop host traffic to the
 frames in motion before it asserts ``rst_core_n``.
 
-A reset of both domains has no drain. Both resets are asserted, and
-``rst_core_n`` is held for at least its minimum length. The core enters
-reset directly once it sees both resets. The memory fabric and the remap
-pipeline must then owe the block nothing: every read, write and swap request
-that the block has presented must have been answered before both resets
-are asserted, and no response may reach the block during the reset.
-``rst_fabric_n`` is released no earlier than 8 ``clk_fabric`` cycles after
-``rst_core_n`` rises (*Kirton-RCE interface specification*, section 3.4).
+A reset of both domains has no drain. The core enters reset directly once it
+sees both resets. The memory fabric and the remap pipeline must then owe the
+block nothing: every read, write and swap request that the block has presented
+must have been answered before both resets are asserted, and no response may
+reach the block during the reset (*Kirton-RCE interface specification*,
+section 3.4).
 
 8 Scan
 ======

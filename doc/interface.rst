@@ -168,7 +168,9 @@ The ports are listed by interface in Tables 2 to 7.
 
 ``clk_fabric`` clocks the AHB-Lite slave, its registers, ``irq`` and the
 fabric halves of the two crossing FIFOs. Everything else is clocked by
-``clk_core``. Both clocks must run whenever either reset is asserted.
+``clk_core``. ``clk_core`` may run at 500 to 850 MHz and ``clk_fabric`` at
+125 to 250 MHz, with no phase relation. Both clocks must run whenever either
+reset is asserted.
 
 In scan shift mode (``scan_en`` = 1) both clocks run at 10 ns and the
 flip-flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each chain
@@ -184,10 +186,9 @@ to step 4 directly (section 3.4).
 
 1. **Drain.** Let edge *r* be the first rising edge of ``clk_core`` that
    samples ``rst_core_n`` low. From edge *r* + 2 on, ``lk_req_ready`` is
-   low. The lookups
-   already accepted are answered as usual. No new read, write or swap request
-   is presented. A request already presented stays presented until it is
-   accepted. If the first beat of a line has been written, the second beat is
+   low and no new read, write or swap request is presented. The lookups
+   already accepted are answered as usual. A request already presented stays
+   presented until it is accepted. If the first beat of a line has been written, the second beat is
    written. ``mem_rd_rsp_ready``, ``mem_wr_rsp_ready`` and ``rt_rsp_ready``
    stay high. The drain ends when every request has been answered, or at
    the latest ``DRAIN_LIMIT`` cycles after it began.
@@ -206,8 +207,8 @@ to step 4 directly (section 3.4).
    samples ``rst_core_n`` high. From edge *q* + 3 on, ``lk_req_ready`` and
    the response readies are high. The core then clears the back-pointer cache's 256 tag rows, one
    a cycle, before it takes a descriptor. ``STATUS.CORE_RESET`` returns to 0
-   no later than the fourth ``clk_fabric`` cycle after the core releases its
-   request.
+   no later than the fourth ``clk_fabric`` cycle after ``clk_core`` edge
+   *q* + 2, at which the core releases its request.
 
 A core reset abandons every frame in motion. Firmware must stop host traffic
 to those frames before it asserts ``rst_core_n``, so that no lookup of them
@@ -232,14 +233,18 @@ are the same time at the nominal rates, and both must hold.
 3.3 Fabric reset
 ----------------
 
-``rst_fabric_n`` is synchronized in the fabric domain. While the fabric domain
-is in reset, ``ahb_hreadyout`` is low (no transfer is accepted), ``ahb_hresp``
-is 0, ``ahb_hrdata`` is 0 and ``irq`` is 0. The fabric reset alone has these
-effects:
+``rst_fabric_n`` is synchronized in the fabric domain. Let edge *p* be the
+first rising edge of ``clk_fabric`` that samples ``rst_fabric_n`` low. From
+``clk_fabric`` edge *p* + 2 on, ``ahb_hreadyout`` is low (no transfer is
+accepted), ``ahb_hresp`` is 0, ``ahb_hrdata`` is 0 and ``irq`` is 0, until
+the release. No transfer to the slave may be in progress when
+``rst_fabric_n`` falls. The fabric reset alone has these effects:
 
 * The registers of section 8 return to their reset values.
-* The descriptor FIFO is emptied. Descriptors not yet taken by the core are
-  dropped without a record.
+* The descriptor FIFO is emptied. The core takes no descriptor from the third
+  rising edge of ``clk_core`` after ``clk_fabric`` edge *p* + 2 until the
+  release. Descriptors not taken by then are dropped without a record. A
+  MOVE taken before it is in motion and completes.
 * The completion FIFO is kept. Records already in it, and records of frames
   that retire during the reset, are delivered after it, each exactly once.
 * Frames in motion continue and complete.
@@ -254,11 +259,15 @@ transfer whose address phase is in the first such cycle is served.
 3.4 Both resets
 ---------------
 
-The two resets are applied either alone, so that neither overlaps the other,
-or together. Together means that both are asserted, ``rst_core_n`` for at
-least its minimum length, and ``rst_fabric_n`` is released no earlier than 8
-``clk_fabric`` cycles after ``rst_core_n`` rises. Power-up requires a reset of
-both domains. Other overlaps of the two resets are not supported.
+The two resets are applied either alone or together. Together means that both
+are low at once for at least 8 ``clk_fabric`` cycles and 16 ``clk_core``
+cycles before ``rst_core_n`` rises, ``rst_core_n`` is held for at least its
+minimum length, and ``rst_fabric_n`` is released no earlier than 8
+``clk_fabric`` cycles after ``rst_core_n`` rises. Alone means that each is
+asserted at least 8 ``clk_fabric`` cycles and 16 ``clk_core`` cycles after the
+other is released. Each domain learns of the other's reset through
+synchronizers, so shorter overlaps and gaps are not supported. Power-up
+requires a reset of both domains.
 
 A reset of both domains has the effects of the fabric reset and in addition
 empties the completion FIFO. The core does not drain, writes no abandon
@@ -267,8 +276,8 @@ soon as it sees both resets, and a drain that an earlier ``rst_core_n`` has
 begun stops there. Frames in motion are abandoned without a record, and
 records still in the completion FIFO are lost.
 
-Let edge *r* be as in section 3.2, and edge *p* the first rising edge of
-``clk_fabric`` that samples ``rst_fabric_n`` low. Every valid and every ready
+Let edge *r* be as in section 3.2, and edge *p* as in section 3.3. Every valid
+and every ready
 that the core drives is low from the later of ``clk_core`` edge *r* + 3 and
 the fifth rising edge of ``clk_core`` after ``clk_fabric`` edge *p* + 2, until
 the release of section 3.2, step 5. Edge *p* + 2 sets the fabric domain's
@@ -511,7 +520,12 @@ the access has no effect. An access is answered with ERROR when:
 * it writes ``DESC_PUSH`` with a MOVE or an INVALIDATE while the descriptor
   FIFO is full, with any opcode while ``STATUS.CORE_RESET`` is 1, or with a
   reserved opcode;
-* it writes ``CPL_POP`` while the completion FIFO is empty.
+* it writes ``CPL_POP`` while the completion FIFO is empty, as CPL_VALID reads
+  in the cycle of its address phase. A record that arrives in that cycle
+  stays in the FIFO.
+
+A word write to ``DESC_PUSH`` that is answered with ERROR takes the same wait
+state before the two ERROR cycles.
 
 Writes to read-only registers are ignored and answered OKAY. Reads of
 write-only registers return 0.
@@ -563,10 +577,14 @@ on write.
 ``STATUS`` fields:
 
 * IDLE is 1 when the core has seen ENABLE at 0 and has no frame in motion.
-  It is current once ENABLE has been 0 for 8 ``clk_fabric`` cycles.
+  It is current once ENABLE has been 0 for 8 ``clk_fabric`` cycles. IDLE does
+  not wait for records. The record of the last frame in motion can show in
+  CPL_VALID and CPL_COUNT up to one ``clk_fabric`` cycle after IDLE reads 1.
 * CORE_RESET is 1 while the core reset's handshake is in progress
   (section 3.2).
-* DESC_FULL is 1 when the descriptor FIFO (4 entries) is full.
+* DESC_FULL is 1 when the descriptor FIFO (4 entries) is full. DESC_FULL and
+  ``DESC_PUSH`` see the place that a take frees within 4 ``clk_fabric``
+  cycles.
 * CPL_VALID is 1 when the completion FIFO holds a record, and CPL_COUNT is
   the number of records (0 to 16).
 
@@ -697,9 +715,10 @@ Descriptors are taken in order. A MOVE is taken only when:
 A MOVE that fails the last condition is held at the head of the queue until
 the conflicting entry frees, and descriptors behind it wait. An entry held by
 a list error frees only by its RELEASE, which does not wait in the queue, so a
-MOVE held by such an entry proceeds once firmware has released the entry. A MOVE whose source equals its destination
-takes no entry and needs only room for its record. It writes its record with
-SAME_FRAME and entry 0 at once.
+MOVE held by such an entry proceeds once firmware has released the entry. A
+MOVE whose source equals its destination is taken under the same three
+conditions, but takes no entry. It writes its record with SAME_FRAME and entry
+0 at once.
 
 An INVALIDATE is taken when every walk in progress has ended and no cache
 fill is pending. The core then clears all 256 tag rows before it takes the
