@@ -41,10 +41,10 @@
       "+test=workload",
       "+test=lookup_race",
       "+test=reorder",
-      "+test=ecc",
-      "+test=conflict",
-      "+test=backpressure",
-      "+test=reset_core",
+      "+test=ecc +then=release_chained,release_full",
+      "+test=conflict +then=arena_take,arena_walk",
+      "+test=backpressure +then=abandon_poison",
+      "+test=reset_core +then=retire_in_drain,list_error_in_drain",
       "+test=reset_fabric +then=coalesce +coalesce_seed=2",
       "+test=reset_both",
       "+test=registers +then=coalesce +coalesce_seed=1",
