@@ -41,7 +41,7 @@
       "+test=workload",
       "+test=lookup_race",
       "+test=reorder",
-      "+test=ecc +then=release_chained,release_full",
+      "+test=ecc +then=release_chained,release_full,release_disabled",
       "+test=conflict +then=arena_take,arena_walk",
       "+test=backpressure +then=abandon_poison",
       "+test=reset_core +then=retire_in_drain,list_error_in_drain",

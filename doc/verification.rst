@@ -187,6 +187,7 @@ side of the protocol resume once the release has taken effect.
                            adds ``+then=coalesce +coalesce_seed=1``
    ======================  ==========================================================  ==========
 
+Four runs of Table 3 add the cases of Table 3a with ``+then=`` (section 2.2).
 Two more runs repeat runs of Table 3 with other seeds. The run
 ``+test=lookup_race +seed=5`` races other lines, and the run
 ``+test=reset_both +seed=2 +verilator+rand+reset+2`` starts every flip-flop,
@@ -255,6 +256,60 @@ RTL of release 1.1, which has no coalescing, fails all twelve runs. The
 reference model follows the same rule (*Kirton-RCE reference model*,
 section 2.5). Its directed tests check each case above and fail for six such
 faults in the model.
+
+2.2 Cases after the main test
+-----------------------------
+
+``+then=`` names one case or several, separated by commas, which follow the
+main test of the run in order. Each case starts from a reset of both domains
+with quiet channels and no host traffic, and ends with the final checks. The
+cases of Table 3a judge the arena base, the RELEASE path and the records of
+a core reset.
+
+.. table:: Table 3a. Cases after the main test
+
+   ========================  =================  ================================================  ==========
+   Case                      Run                Covers                                            Sections
+   ========================  =================  ================================================  ==========
+   ``arena_take``            ``conflict``       every entry busy at ``ARENA_BASE`` 5, one MOVE    3.3, 8.2
+                                                waiting, and a fabric reset 4 to 23 cycles
+                                                after the first entry's last swap answer. The
+                                                waiting MOVE is dropped without a record or
+                                                walks at base 5
+   ``arena_walk``            ``conflict``       a fabric reset during a slow walk at base 15,     3.3, 8.2
+                                                then a walk at base 0 beside it. Every chunk
+                                                read lies in its own MOVE's arena
+   ``release_chained``       ``ecc``            a MOVE held at the head by a list-error entry's   5.5, 9.2,
+                                                frame, then two RELEASEs back to back, of the     9.4
+                                                held entry and of a free one. The entry
+                                                retires, and the held MOVE and the one behind
+                                                it complete
+   ``release_full``          ``ecc``            the same hold with the descriptor FIFO full       8.1, 9.2
+                                                behind it. The RELEASE is answered OKAY
+   ``release_disabled``      ``ecc``            the same hold with ENABLE at 0, and two           8.3, 9.2
+                                                RELEASEs of the held entry. The entry retires
+                                                and IDLE reads 1 while ENABLE is 0, and the
+                                                waiting MOVEs are taken only once it is set
+   ``retire_in_drain``       ``reset_core``     a core reset first sampled 6 cycles before to     3.2, 8.4
+                                                11 cycles after a MOVE's last swap answer.
+                                                Exactly one record, ordinary or ABANDONED,
+                                                with the moved mask of the lines written
+   ``list_error_in_drain``   ``reset_core``     the same with an uncorrectable word in the        3.2, 8.4
+                                                second chunk. One record, LIST_ERROR or
+                                                ABANDONED
+   ``abandon_poison``        ``backpressure``   uncorrectable source words read while writes      4.4, 8.4,
+                                                are held into a core reset. POISONED exactly      Table 12
+                                                when a poisoned word was written
+   ========================  =================  ================================================  ==========
+
+The memory model refuses every chunk read outside the arena of the MOVE
+that issued it, in every run. ``record_check`` compares POISONED with the
+poison code of the write beats accepted for the frame, both ways, for every
+record. An ABANDONED record carries no LIST_ERROR, since an abandoned entry
+was never held. The RTL of release 2.0 fails the four runs that carry these
+cases, with the chunk read of line 092a9f7178 outside arena 5, the held
+entry still answering NEW for its source 260 cycles after the RELEASE,
+flags 0101 where 0100 was due, and CPL_COUNT 2 after a core reset.
 
 3 Readings of the specification
 ===============================

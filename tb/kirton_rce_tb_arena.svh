@@ -13,6 +13,7 @@
     localparam int RELEASE_RETIRE    = 256;
     localparam int HELD_OBSERVE      = 400;
     localparam int CHAINED_START     = 6000;
+    localparam int FILL_SWAP         = 1500;
 
     // Core cycles from the first frame's swap answer to the fabric reset.
     // Besides the ends of the range, the offsets sit where the entry frees
@@ -446,6 +447,144 @@
     endtask
 
     // ========================================================================
+    // RELEASE while ENABLE is 0
+    // ========================================================================
+
+    // Every entry takes a MOVE, and one more waits. No entry can retire before
+    // its first swap answer (section 5.4), so the extra MOVE must not be
+    // taken before then.
+    static task automatic entries_check();
+      int        movers [$];
+      int        object;
+      int        move;
+      int        extra;
+      int        answered;
+      int        deadline;
+      bit [31:0] status;
+      rt_latency_min = FILL_SWAP;
+      rt_latency_max = FILL_SWAP;
+      for (int index = 0; index <= tracker_depth; index++) begin
+        object = object_create(1, 1, 0, 0, 1'b0, '0);
+        post_expect(object, object_origin[object], new_frame(), move, status);
+        movers.push_back(move);
+      end
+      extra = movers.pop_back();
+      if (extra < 0 || movers.size() != tracker_depth)
+        return;
+      wait_taken(movers, FILL_SWAP, "with a free entry");
+
+      // First swap answer of a full tracker
+      answered = NEVER;
+      deadline = core_edge + 2 * FILL_SWAP;
+      while (answered == NEVER && core_edge < deadline) begin
+        core_wait(1);
+        foreach (movers[index])
+          if (movers[index] >= 0 && move_last_swap[movers[index]] != NEVER &&
+              (answered == NEVER || move_last_swap[movers[index]] < answered))
+            answered = move_last_swap[movers[index]];
+      end
+      if (answered == NEVER)
+        fail("scheduling", $sformatf("no swap of %0d frames in motion answered by cycle %0d", tracker_depth, deadline));
+      else if (move_taken[extra] && move_taken_edge[extra] <= answered)
+        fail("scheduling", $sformatf("%s taken in cycle %0d with all %0d entries in use, first swap answer in cycle %0d",
+                                     move_name(extra), move_taken_edge[extra], tracker_depth, answered));
+      rt_latency_min = 8;
+      rt_latency_max = 8;
+      movers.delete();
+      movers.push_back(extra);
+      wait_taken(movers, 2 * FILL_SWAP, "once an entry frees");
+    endtask
+
+    static task automatic case_release_disabled();
+      int         object;
+      int         other;
+      int         held;
+      int         chained;
+      int         behind;
+      int         entry;
+      int         first;
+      int         second;
+      int         release_edge;
+      int         enable_edge;
+      int         move;
+      int         arrived;
+      int         waiting [$];
+      bit [31:0]  status;
+      bit [575:0] repair;
+      arena_start(4'h9);
+      auto_release = 1'b0;
+      object = object_create(rnd_range(2, 5), 2, 0, 0, 1'b0, '0);
+      other  = object_create(rnd_range(1, 3), 1, 0, 0, 1'b0, '0);
+
+      // MOVE 1 held, MOVE 2 at the head, one more behind it
+      chained_hold(object, held, chained, entry, repair);
+      if (entry < 0) begin
+        arena_close(20000.0);
+        return;
+      end
+      post_expect(other, object_origin[other], new_frame(), behind, status);
+      waiting.push_back(chained);
+      waiting.push_back(behind);
+
+      // ENABLE to 0 with the entry held
+      reg_write_expect(REG_CTRL, 32'h2, 1'b0, "CTRL");
+      held_check(held, waiting);
+      read_status(status);
+      if (status != '0)
+        fail("registers", $sformatf("STATUS reads %h with ENABLE 0 and an entry held, expected 0", status));
+
+      // Two RELEASEs of the entry back to back
+      memory_lines[{arena_base, list_index[object][0]}] = repair;
+      referrers_to_destination(held);
+      bus_clear();
+      first  = bus_add(REG_DESC_PUSH, 1'b1, {24'b0, 4'(entry), 2'b00, OP_RELEASE});
+      second = bus_add(REG_DESC_PUSH, 1'b1, {24'b0, 4'(entry), 2'b00, OP_RELEASE});
+      bus_run();
+      release_edge = core_edge;
+      if (transfer_resp[first])
+        fail("release", $sformatf("RELEASE of held entry %0d with ENABLE 0 answered ERROR", entry));
+      if (transfer_resp[second])
+        fail("release", $sformatf("second RELEASE of entry %0d, right after the first, answered ERROR", entry));
+      if (!transfer_resp[first] || !transfer_resp[second]) begin
+        move_released[held]     = 1'b1;
+        move_release_edge[held] = release_edge;
+      end
+      retire_check(held, release_edge);
+
+      // Retired, with no record, while ENABLE is 0
+      wait_idle(2000.0);
+      core_wait(HELD_OBSERVE);
+      read_status(status);
+      if (status != 32'h1)
+        fail("registers", $sformatf("STATUS reads %h after the RELEASEs with ENABLE 0, expected IDLE alone", status));
+
+      // ENABLE again: the waiting MOVEs are taken and complete
+      reg_write_expect(REG_CTRL, 32'h3, 1'b0, "CTRL");
+      enable_edge = core_edge;
+      wait_taken(waiting, CHAINED_START, "after ENABLE returned to 1");
+      foreach (waiting[index])
+        if (waiting[index] >= 0 && move_taken[waiting[index]] && move_taken_edge[waiting[index]] <= enable_edge)
+          fail("scheduling", $sformatf("%s taken in cycle %0d, ENABLE set again in cycle %0d",
+                                       move_name(waiting[index]), move_taken_edge[waiting[index]], enable_edge));
+      wait_records(2, 20000.0, status);
+      arrived = int'(status[8:4]);
+      for (int index = 0; index < 2 && index < arrived; index++) begin
+        pop_record(status, move);
+        if (move != chained && move != behind)
+          fail("release", $sformatf("record %h names move %0d, expected %s or %s", last_record_info, move,
+                                    move_name(chained), move_name(behind)));
+        else if (last_record_info[3:0] != 0)
+          fail("release", $sformatf("record of %s: flags %b, expected none", move_name(move), last_record_info[3:0]));
+      end
+
+      // The second RELEASE left the entry count as it was
+      if (all_taken(waiting))
+        entries_check();
+      auto_release = 1'b1;
+      arena_close(20000.0);
+    endtask
+
+    // ========================================================================
     // Dispatch
     // ========================================================================
 
@@ -453,10 +592,11 @@
     static task automatic arena_case(string name, output bit known);
       known = 1'b1;
       case (name)
-        "arena_take":      case_arena_take();
-        "arena_walk":      case_arena_walk();
-        "release_chained": case_release_chained();
-        "release_full":    case_release_full();
-        default:           known = 1'b0;
+        "arena_take":       case_arena_take();
+        "arena_walk":       case_arena_walk();
+        "release_chained":  case_release_chained();
+        "release_full":     case_release_full();
+        "release_disabled": case_release_disabled();
+        default:            known = 1'b0;
       endcase
     endtask
