@@ -125,14 +125,15 @@ export SCAN_PORT_BUFFER      ?= BUFx2_ASAP7_75t_L
 # location follows the serpentine alone
 export SCAN_ORDER            ?= grouped
 
-# clk_core gates copied per trunk-end tile ahead of stitching. Gates whose
-# enables bind stay whole: the allocation gate ends release 1.1's worst
-# setup path (+57.5 ps at SS), and copies of the memory port queue gates
-# took their enables from mem_wr_ready from +57.5 to +5.9 ps at the tree
-# stage (run d1).
+# clk_core gates copied per trunk-end tile ahead of stitching. The memory
+# port queue gates stay whole, because copies took their enables from
+# mem_wr_ready from +57.5 to +5.9 ps at the tree stage (run d1). The
+# allocation gate is copied: whole, its 111 flops spread over 100 um and it
+# set the tree stage's aim 11.7 ps past the next branch (run r3a), while its
+# enable holds by +290 ps at SS.
 export CORE_CLONE_SPAN       ?= 120
 export CORE_CLONE_SINKS      ?= 24
-export CORE_CLONE_KEEP       ?= u_scheduler.u_alloc_gate.gate u_mem_port.g_queue\[0\].beat_gate.gate \
+export CORE_CLONE_KEEP       ?= u_mem_port.g_queue\[0\].beat_gate.gate \
                                 u_mem_port.g_queue\[1\].beat_gate.gate u_mem_port.g_queue\[2\].beat_gate.gate
 
 # ----------------------------------------------------------------------------
