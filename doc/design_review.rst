@@ -751,3 +751,61 @@ listed in Table 4 as V1 to V18. Runs d1 and d2 are the first 2.0 builds
      - low
      - SDFHx1_ASAP7_75t_L, the design's own flop.
      - Spare report and map.
+
+6 Release 2.1 mends
+===================
+
+The four RTL mends of release 2.1 were reviewed against the interface and
+implementation specifications by a reader who did not write them, after the
+first builds (r3a, r3b). The round read the RTL change in full for the
+scheduler and the tracker and in part for the slave, walker, memory port and
+copy unit, and ran the abandon-poison case of the testbench with writes held
+past ``DRAIN_LIMIT``. It did not read the retarget unit, the cache, the
+crossing FIFOs or the models. Its findings are listed in Table 5 as W1 to W4.
+The arena base, the one record per MOVE and the RELEASE handshake through
+each kind of reset were found correct.
+
+.. list-table:: Table 5. Findings on the release 2.1 mends
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - After a drain that ends at ``DRAIN_LIMIT``, a poisoned beat that the
+       fabric accepts during the abandon sweep or the handshake is not in
+       the ABANDONED record (flags 0100 where a poisoned word was written).
+     - moderate
+     - The record cannot wait for a fabric that has stopped answering, and
+       a beat still presented at the reset step is withdrawn. The
+       specification (section 3.2, step 2) now gives POISONED the moved
+       mask's cut: what was written by the end of the drain. Listed in the
+       README.
+     - The review's own run of ``abandon_poison`` with writes held 4,136
+       cycles; not in the bench, whose cases keep within the limit.
+   * - W2
+     - The specification said that a RELEASE of an entry whose release is
+       in progress has no effect. The slave drops a RELEASE of an entry
+       while that entry's acknowledgement is still seen, for about 5 fabric
+       and 6 core cycles, whatever the first RELEASE did.
+     - low
+     - Section 9.2 now says that a RELEASE written less than 12
+       ``clk_fabric`` cycles after an earlier RELEASE of the same entry may
+       be dropped. Firmware learns of a held entry from its record, long
+       after that window.
+     - ``release_disabled`` (two RELEASEs back to back).
+   * - W3
+     - A RELEASE accepted before ``STATUS.CORE_RESET`` reads 1 takes effect
+       in the drain, which section 3.2 did not say.
+     - low
+     - Section 3.2, step 1, now says so. No record is involved.
+     - Reading.
+   * - W4
+     - A request still up through a core reset alone gives one release
+       when the core leaves reset.
+     - note
+     - No entry is held after a core reset, so it has no effect.
+     - Reading.

@@ -191,11 +191,15 @@ to step 4 directly (section 3.4).
    presented until it is accepted. If the first beat of a line has been written, the second beat is
    written. ``mem_rd_rsp_ready``, ``mem_wr_rsp_ready`` and ``rt_rsp_ready``
    stay high. The drain ends when every request has been answered, or at
-   the latest ``DRAIN_LIMIT`` cycles after it began.
+   the latest ``DRAIN_LIMIT`` cycles after it began. A RELEASE written before
+   ``STATUS.CORE_RESET`` reads 1 takes effect, in the drain as well.
 2. **Abandon records.** One completion record with the ABANDONED flag is
    written for every frame in motion, carrying the mask of its lines that
-   were MOVED at the end of the drain (section 8.4). An entry held by a list
-   error already has its record and gets no second one.
+   were MOVED at the end of the drain (section 8.4). Its POISONED flag
+   covers the beats written by then as well. After a drain that ends at
+   ``DRAIN_LIMIT``, a line or a poisoned beat that the fabric accepts or
+   answers later is not in the record. An entry held by a list error
+   already has its record and gets no second one.
 3. **Handshake.** The core asks the fabric domain to acknowledge. From the
    fabric cycle in which the request is seen, a write to ``DESC_PUSH`` is
    answered with ERROR, ``STATUS.CORE_RESET`` reads 1, and every descriptor
@@ -728,8 +732,9 @@ INVALIDATE.
 A RELEASE passes every descriptor that waits in the queue, whether ENABLE is 1
 or 0, and reaches the core within 4 ``clk_core`` cycles of the end of its
 data phase. If its entry is held by a list error, the entry retires
-``RETIRE_GUARD`` cycles later. Otherwise it has no effect, as has a RELEASE of
-an entry whose release is already in progress.
+``RETIRE_GUARD`` cycles later. Otherwise it has no effect. A RELEASE of an
+entry written less than 12 ``clk_fabric`` cycles after an earlier RELEASE of
+the same entry may be dropped.
 
 9.3 Copy errors
 ---------------

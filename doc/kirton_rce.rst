@@ -118,10 +118,10 @@ reset, which clears ENABLE on the same edge. The core copy loads only while
 the synchronized ENABLE is 0, when no descriptor can be taken, so a take
 always reads a settled copy. A MOVE taken in the core cycles before a fabric
 reset is seen still takes the old base, and a walk in progress keeps its own.
-The copy has no reset, because
-a core reset alone leaves ENABLE set. A RELEASE request stays up until its
-acknowledgement is seen, and a RELEASE of an entry whose handshake is still
-in progress is dropped, since that entry is already being released.
+The copy has no reset, because a core reset alone leaves ENABLE set. A
+RELEASE request stays up until its acknowledgement is seen. A second RELEASE
+of the entry is merged while the request is up and dropped while the
+acknowledgement is still seen, which lasts about 5 fabric and 6 core cycles.
 
 The error counters travel in the completion record, so no counter crosses on
 its own. Interrupt coalescing reads CPL_COUNT and CPL_VALID from the
