@@ -62,6 +62,9 @@ figure was not reached.
    eco1h     7ee18da  GDS        55,322  +71.4    0       +8.2     --        --     25,662
    signoff   7ee18da  GDS        55,033  +57.5    0       +8.4     --        0      25,662
    eco1      7ee18da  GDS        55,329  +54.6    0       +8.2     --        0      25,662
+   r3a, r3b  901c921  GDS        55,222  +66.9    0       +8.5     0         0      25,662
+   r4a, r4b  7d463ca  GDS        55,023  +77.2    0       +8.4     0         0      25,662
+   r5a, r5b  96df93a  GDS        55,023  +77.2    0       +8.4     0         0      25,662
    ========  =======  =========  ======  =======  ======  =======  ========  =====  =========
 
 2 Records
@@ -216,3 +219,24 @@ figure was not reached.
   on r1's build: SIGNOFF PASS (29); ``signoff run --record`` on the same
   build wrote runs/signoff.csv. Release 2.0 is commit 3f0a508 (record in
   release_2_0.rst, section 8).
+* *r3a and r3b (release 2.1)*: ``make signoff THREADS=8`` in two clean
+  clones of commit 901c921, the mended RTL with release 2.0's flow, side by
+  side, 73 and 80 minutes: SIGNOFF FAIL (27 passed) in both, on the power
+  goal (87.501 mW) and the record, every own check passed, equal at all 14
+  stages. Insertion 367.1 ps and register skew 47.5 ps: the whole
+  allocation gate set the tree stage's aim (record in release_2_1.rst,
+  section 3).
+* *r4a and r4b (release 2.1)*: ``make signoff THREADS=8`` in two clean
+  clones of commit 7d463ca, the allocation gate copied, side by side, on
+  seven cores each, 94 minutes: SIGNOFF FAIL (28 passed) on the record
+  alone (release 2.0's 680 excepted endpoints against 704), every own check
+  passed, equal at all 14 stages and by a layout XOR. Insertion 342.5 ps,
+  skew 35.6 ps, setup +77.2 ps, ``power_mw`` 87.306. ``signoff run
+  --record`` on r4a's build: SIGNOFF PASS, figures in runs/signoff.csv at
+  commit 96df93a (record in release_2_1.rst, section 4).
+* *r5a and r5b (release 2.1)*: ``make signoff THREADS=8`` in two clean
+  clones of commit 96df93a, side by side, 108 and 106 minutes: SIGNOFF PASS
+  (29) in both, every own check passed, equal at all 14 stages and to r4a.
+  ``signoff run --release`` on r5a's build: SIGNOFF PASS (29), pending
+  empty. Release 2.1 is commit 96df93a (record in release_2_1.rst,
+  section 6).

@@ -10,26 +10,36 @@ entry to the new frame by compare-and-swap. The block is implemented flat as
 `kirton_rce` in ASAP7 on a seven-layer stack (M1 to M7), with `clk_core` at
 850 MHz, `clk_fabric` at 250 MHz and 13 SRAM macros.
 
-![Routed block, release 2.0, run r1 at 3f0a508](runs/route_rel20.png)
+![Routed block, release 2.1, run r4a at 7d463ca, whose layout r5a repeats](runs/route_rel21.png)
 
 ## Sign-off state
 
-Release 2.0 is the block's next full layout: release 1.2's function with
-interrupt coalescing in the RTL (interface specification, section 8.5),
-built again from synthesis with spare cells, a reproducible flow and a
-second pass on the `clk_core` tree (doc/release_2_0.rst). **Release 2.0 is
-commit 3f0a508.** Two clean builds of that commit (runs r1 and r2, one
-uninterrupted `make signoff THREADS=8` each, runs/release_2_0.rst, section
-8) read **SIGNOFF PASS** with 29 checks passed, lock among them, gave the
-same figures, the same database at all 14 stages and the same GDS by a
-layout XOR, and every project check passed. `signoff run
-signoff/kirton_rce.toml --release` on r1's build folder, from its clone
-beside the lock, read **SIGNOFF PASS** with 29 checks passed, and the
-pending list is empty. runs/signoff.csv holds r1's figures. Of the change
-request's targets, `clk_core` insertion (345.5 ps against 330 ps) stays
-open after four attempts; every other target is met, with the spare flops
-drawing 0.118 mW of the 0.05 mW set aside for spare cells inside the met
-`power_mw` goal.
+Release 2.1 mends four RTL defects of release 2.0 that are seen at the
+ports: a fabric reset could give a walk the wrong arena base, a core reset
+that met a retirement could give a MOVE two records, a RELEASE behind a
+MOVE held by a list-error entry was never taken, and an abandon record
+could say POISONED when no poisoned word was written. The `ARENA_BASE`
+crossing now has a scheme whose reason holds, a core copy clock-gated by
+the synchronized ENABLE (implementation specification, section 2), and a
+RELEASE reaches the core on a handshake of its own (interface
+specification, section 9.2). It is a new layout from synthesis, with one
+change to release 2.0's flow: the allocation clock gate is copied per tile
+like the other wide gates (runs/release_2_1.rst). **Release 2.1 is commit
+96df93a.** Two clean builds of that commit (runs r5a and r5b, one
+uninterrupted `make signoff THREADS=8` each, runs/release_2_1.rst, section
+6) read **SIGNOFF PASS** with 29 checks passed, lock among them, and every
+project check passed. `signoff run signoff/kirton_rce.toml --release` on
+r5a's build folder, from its clone beside the lock, read **SIGNOFF PASS**
+with 29 checks passed, and the pending list is empty. runs/signoff.csv
+holds the figures of run r4a (commit 7d463ca, the same RTL and flow), which
+r5a and r5b reproduce. Of release 2.0's targets, `clk_core` insertion
+(342.5 ps against 330 ps) stays open; every other target is met, with the
+spare flops drawing 0.123 mW of the 0.05 mW set aside for spare cells inside
+the met `power_mw` goal.
+
+Release 2.0 is commit 3f0a508: **SIGNOFF PASS** in two clean builds and at
+`--release` (runs/release_2_0.rst, section 8). Its RTL has the four defects
+above.
 
 Release 1.2 is commit 7ee18da, an ECO on release 1.1's routed database. It
 is **not signed off**: `signoff`'s equivalence check left 23 SECDED decoder
@@ -43,6 +53,65 @@ RTL, and its equivalence check compares with 2.0's own synthesis, so the
 Release 1.1 is commit ed55767, the layout released before 2.0: **SIGNOFF PASS**
 in `make signoff` (28 checks) and at `--release` (29), runs/release_1_1.rst.
 Release 1.0 (commit 0124743) stays as released.
+
+## Release 2.1 targets
+
+Release 2.0's targets stand for release 2.1. The figures below are those of
+the release run r5a at commit 96df93a. Slack, slew,
+power and IR are `signoff`'s; the clock tree figures are the layout
+report's on `signoff`'s SS extraction, without derate.
+
+| Target | Limit | Release 2.0 (r1, 3f0a508) | Release 2.1 (r5a, 96df93a) | State |
+| --- | --- | --- | --- | --- |
+| `signoff` | SIGNOFF PASS at `--release`, pending empty | SIGNOFF PASS (29) | SIGNOFF PASS in `make signoff` (both builds) and at `--release` (r5a), 29 passed, pending empty | met |
+| Mends | each case at the ports fails on 2.0 and passes | -- | eight bench cases in four runs fail on release 2.0's RTL and pass (doc/verification.rst, section 2.2; runs/release_2_1.rst, section 2) | met |
+| Setup at SS | >= +52.5 ps | +54.9 ps | +77.2 ps (`u_scheduler.alloc_entry[0]` to a walker chunk gate's enable) | met |
+| Hold, both modes | >= +5 ps at FF, >= 0 at SS and TT | +8.5 / +14.8 / +22.4 ps | +8.4 / +15.4 / +20.8 ps at FF / TT / SS | met |
+| Routed logic cells, spares apart | <= 55,500 | 55,161 | 55,023 | met |
+| Spare cells | every logic cell within 25 um of a group | 58 groups, 1,102 cells, 116 flops; worst 20.2 um | 59 groups, 1,121 cells, 123.0 um2; 118 flops (112 `clk_core`, 6 `clk_fabric`) in no chain; worst logic cell 20.3 um from a group; picture runs/spares_rel21.png | met |
+| `power_mw` (goal) | <= 87.45 mW | 87.326; spare cells 0.118 mW | 87.306; standard cells: clock 2.77, sequential 5.32, combinational 3.31 mW; spare cells 0.123 mW (`signoff`'s instance power table), over the 0.05 mW allowed for them | met; spares over their share |
+| `clk_core` insertion | <= 330 ps; never above 354.1 | 345.5 ps | 342.5 ps | **open** (target), bound met |
+| `clk_core` register skew | <= 40 ps; never above 42.6 | 35.7 ps | 35.6 ps (52.8 before the balance stage) | met |
+| Hold buffers | <= 2,000; never above 2,097 | 1,762 | 1,744 | met |
+| Spare flops' arrival | reported apart | `clk_core` 310.1 to 340.1 ps, `clk_fabric` 171.0 to 181.7 ps | `clk_core` 317.9 to 340.5 ps, `clk_fabric` 173.6 to 178.7 ps | reported |
+| `clk_fabric` | reported | 159.9 to 202.7 ps, skew 42.8 ps | 168.2 to 208.8 ps, skew 40.6 ps | reported |
+| Clock pin slew at TT | <= 60 ps | 54.5 ps | 47.8 ps | met |
+| Port skew | 5% of the period | 14.5 ps (`clk_fabric` 25.7) | 11.0 ps (`clk_core`, SS; `clk_fabric` 21.7 ps against 200 ps) | met |
+| IR, SLVT, M8/M9 | <= 3%; <= 32%; 0 shapes | VDD 1.40%, VSS 1.26%; 0%; 0 | VDD 1.40%, VSS 1.26% (`signoff`); 0% SLVT; no shape above M7 | met |
+| Electrical limits, port budgets | Liberty and SDC limits; port budgets as 1.1 | met | 0 pins over slew or capacitance at SS, TT and FF in both modes (worst slew 0.280 ns against 0.32 ns); every port path meets setup and hold (`signoff` slack, 36 of 36 items) | met |
+| Floorplan | keep-out, pin edges, clock pins, M7 feed points | met | floorplan check passes on the placed and the routed database: keep-out empty of cells, wires and pins, 1,016 pins on their edges and layers, clock pins within 3 um of their places | met |
+| Scan chains | 16, one domain each, balanced within 10%, each shifts | 15 x 780 to 781, 1 x 682 | 15 `clk_core` chains of 783 to 784 flops, one `clk_fabric` chain of 677; the shift run passes 16 of 16 chains | met |
+| Four-state reset | runs from X | passes | `make xprop` passes both resets together, each alone and the minimum length | met |
+| Hand-off views | made and checked | made | `make handoff`: every view made and checked, the spare-cell map among them | met |
+| `frame_cycles` | 128 | 128 (130 cold) | 128 (130 cold, `signoff` goal) | met |
+| Drop-in for 1.1 | same ports, pins, die and core | abstract equal to ed55767's | abstract equal to commit ed55767's (`make compare-abstract`) | met |
+| Reproducible | equal databases at every stage, equal GDS | r1 and r2 equal | r5a and r5b equal at all 14 stages (stage checksums) and to r4a and r4b; GDS equal on all 40 layers (layout XOR, r4a against r4b and r5a against r5b); the same `signoff` figures and layout report in all four | met |
+| Testbench | every run on RTL and netlists | 16 of 16 items, gatesim 24 of 24 | bench 16 of 16 items (12 runs, eight cases of the mends after four main tests), gatesim 24 of 24 | met |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7%, 98.9%; 29, 18 | 99.7% of lines, 98.9% of branches; mutants 29 of 30 and 18 of 20, three survivors (in the walker, the scheduler and the back-pointer cache) | met |
+| Review | findings with fixes and covering runs | V1 to V18 | W1 to W4 on the mends (doc/design_review.rst, section 6); W1 answered in the specification and listed below | met; W1 listed |
+
+Open in release 2.1:
+
+- `clk_core` insertion 342.5 ps against the 330 ps target, 3.0 ps better
+  than release 2.0. Release 2.0's four attempts stand (below); release 2.1
+  made none of its own on the insertion.
+- The spare flops draw 0.123 mW, over the 0.05 mW set aside for spare
+  cells; the block's total meets its goal.
+- `clk_fabric` skew is 40.6 ps; it has no bound.
+- After a core reset whose drain ends at `DRAIN_LIMIT`, a poisoned beat
+  that the fabric accepts later is not in the ABANDONED record (review
+  finding W1). The record cannot wait for a fabric that has stopped
+  answering, so the interface specification (section 3.2) gives POISONED
+  the moved mask's cut. No bench case reaches the limit.
+- The back-pointer cache does not tell arenas apart. The interface
+  specification (section 7.2) now asks for an INVALIDATE after every change
+  of `ARENA_BASE`, including the change that a fabric reset makes, since a
+  walk at the old base may still run.
+- Three mutants survive, as in release 2.0.
+- The balance stage repeats about 15 lines of the hold ECO's reroute
+  sequence (flow/balance.tcl and flow/eco.tcl), as in release 2.0.
+- No ECO or metal-only change was made for release 2.1, so no ECO scripts
+  or patches wait in the tree; release 1.2's stay at commit 7ee18da.
 
 ## Release 2.0 targets
 
@@ -269,6 +338,18 @@ um. Release 1.1 changes no RTL.
 
 The block is one flat level, so the flat timing script across a hierarchy
 does not apply.
+
+## Release 2.1
+
+| Item | Value |
+| --- | --- |
+| Commit | 96df93a |
+| Run | r5a and r5b: `make signoff THREADS=8` in two clean clones of 96df93a, side by side, then `signoff run signoff/kirton_rce.toml --release` on r5a beside the lock (runs/release_2_1.rst, section 6) |
+| Verdict | SIGNOFF PASS in both builds (29 passed) and at `--release` (29 passed); r5a and r5b equal at all 14 stages, and equal to r4a |
+| What is new | the four mends in the RTL (arena base per walk and a core copy gated by the synchronized ENABLE, one record per MOVE through a core reset, a RELEASE on its own handshake past a held MOVE and a full FIFO, POISONED from the beats written); the descriptor FIFO 4 x 106 bits; the allocation clock gate copied per tile; the interface specification's reset separations, clock ranges and the rules that a reader at the ports had to guess |
+| Pins and views | a drop-in replacement for release 2.0 and 1.1: the same ports, pins, die and core (abstract compared with commit ed55767's); the same views as release 2.0 |
+| Before and after (2.0 to 2.1) | setup at SS +54.9 to +77.2 ps; hold at FF +8.5 to +8.4 ps; hold buffers 1,762 to 1,744; routed logic cells 55,161 to 55,023; `clk_core` 309.7 to 345.5 ps (skew 35.7) to 307.0 to 342.5 ps (skew 35.6); `power_mw` 87.326 to 87.306 |
+| Still open | `clk_core` insertion 342.5 ps against 330 ps; the spare flops' power over their share; the items listed under the release 2.1 targets |
 
 ## Release 2.0
 
