@@ -512,8 +512,9 @@ accesses (``ahb_hsize`` = 3'b010, ``ahb_haddr[1:0]`` = 0) are legal. OKAY
 transfers have no wait state, with two exceptions that have one: a write to
 ``DESC_PUSH``, because its opcode arrives only in the data phase and is
 checked before the response, and a read whose address phase coincides with
-the data phase of an OKAY write, so that it returns the written state. Read data is driven in the data phase. A write takes effect at the
-end of its data phase, except a write to ``CPL_POP``, which removes the head
+the data phase of an OKAY write other than a RELEASE, so that it returns the
+written state. Read data is driven in the data phase. A write takes effect at
+the end of its data phase, except a write to ``CPL_POP``, which removes the head
 record at the end of its address phase, so that a read right after it sees
 the next record. ERROR is the standard two-cycle
 response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high), and

@@ -114,6 +114,15 @@ run repeats exactly on RTL and on netlists.
    domains until its release
    ========================================================  ==============
 
+One check is stricter than the specification. The bench's AHB monitor
+expects one wait state on a read whose address phase coincides with the data
+phase of any OKAY write, a RELEASE among them, where the interface
+specification (section 8.1) gives that wait state only after an OKAY write
+other than a RELEASE. In the runs and cases that the regression holds, no
+read lands right behind a RELEASE, since the monitor would have failed them;
+a case that put one there would fail on the design as it is. The monitor is
+not mended and is listed as open.
+
 1.3 Clocks and resets
 ---------------------
 

@@ -108,6 +108,10 @@ Open in release 2.1:
   of `ARENA_BASE`, including the change that a fabric reset makes, since a
   walk at the old base may still run.
 - Three mutants survive, as in release 2.0.
+- The bench's AHB monitor expects a wait state on a read right behind a
+  RELEASE, which the interface specification (section 8.1) does not give
+  and the design does not insert. No run of the regression puts a read
+  there, so none fails; the monitor is not mended (verification plan, section 1.2).
 - The balance stage repeats about 15 lines of the hold ECO's reroute
   sequence (flow/balance.tcl and flow/eco.tcl), as in release 2.0.
 - No ECO or metal-only change was made for release 2.1, so no ECO scripts
